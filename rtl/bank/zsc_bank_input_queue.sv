@@ -1,0 +1,58 @@
+module zsc_bank_input_queue
+  import zsc_pkg::*;
+  import zsc_bank_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+
+  input  logic push,
+  input  quad_t push_quad,
+
+  input  logic pop,
+  output logic head_valid,
+  output quad_t head,
+  output logic credit
+);
+
+  quad_t [XQ_CREDITS-1:0] entry;
+  quad_t [XQ_CREDITS-1:0] shifted;
+  logic [XQ_CREDITS-1:0] valid;
+  logic [XQ_CREDITS-1:0] kept;
+  logic [XQ_CREDITS-1:0] write_here;
+
+  // entry 0 is stage I; new quads land in the first free entry after the pop
+  assign kept = pop ? (valid >> 1) : valid;
+  assign write_here = {XQ_CREDITS{push}} & ~kept & {kept[XQ_CREDITS-2:0], 1'b1};
+  assign shifted = {entry[XQ_CREDITS-1], entry[XQ_CREDITS-1:1]};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid <= '0;
+      credit <= 1'b0;
+    end else begin
+      valid <= kept | write_here;
+      credit <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < XQ_CREDITS; i++) begin
+      if (write_here[i]) begin
+        entry[i] <= push_quad;
+      end else if (pop) begin
+        entry[i] <= shifted[i];
+      end
+    end
+  end
+
+  assign head_valid = valid[0];
+  assign head = entry[0];
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(push && (&kept)));
+      assert (!(pop && !valid[0]));
+    end
+  end
+
+endmodule
