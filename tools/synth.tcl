@@ -43,8 +43,8 @@ set_design_rules -same_polarity -keep_macros
 # constraints
 read_sdc -read_dir /opt/signoff $sdc
 
-# clock gates
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+# clock gates, kept also where always enabled
+set gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
