@@ -1,0 +1,34 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = zsc_bank
+export DESIGN_NICKNAME = bank
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/bank/synth/zsc_bank.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/zsc_bank.func.sdc
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# floorplan
+export START_UTILIZATION = 50
+export DIE_AREA = 0 0 106 122
+export CORE_AREA = 0.54 0.54 105.462 121.5
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bank/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(FLOW_DIR)/bank/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export SCAN_CHAINS = 0:clk 1:clk
+export PIN_SIDES = *:north
+export PINS_BETWEEN_MACROS = 1
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/bank/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.55

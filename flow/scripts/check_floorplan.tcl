@@ -1,0 +1,376 @@
+# CHECK_STAGE floorplan holds the floorplan database to its utilization,
+# macros and supply pins, CHECK_STAGE place the placed one to its keep-outs,
+# pins and scan chains
+source $::env(SCRIPTS_DIR)/load.tcl
+if { $::env(CHECK_STAGE) == "floorplan" } {
+  load_design 2_floorplan.odb 2_floorplan.sdc
+} else {
+  load_design 3_place.odb 3_place.sdc
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures 0
+
+proc result { passed name detail } {
+  if { $passed } {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+proc setting { name { default "" } } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc limit { key } {
+  set file [open $::env(LIMITS_FILE)]
+  set text [read $file]
+  close $file
+  if { ![regexp "(?n)^$key *= *\"?(\[^\"\n\]*)\"?" $text -> value] } {
+    utl::error FLW 930 "$::env(LIMITS_FILE) has no $key"
+  }
+  return $value
+}
+
+proc macros { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc overlaps { a b } {
+  return [expr { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] }]
+}
+
+proc layer_number { name } {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+# edge of the die that a port lies on
+proc port_edge { bterm } {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  set distances [list \
+    north [expr { [$die yMax] - [$box yMax] }] \
+    south [expr { [$box yMin] - [$die yMin] }] \
+    west [expr { [$box xMin] - [$die xMin] }] \
+    east [expr { [$die xMax] - [$box xMax] }]]
+  set best ""
+  foreach { edge distance } $distances {
+    if { $best == "" || $distance < $nearest } {
+      set best $edge
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
+proc port_layer { bterm } {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+  return ""
+}
+
+# the side of a macro that holds its signal pins, as placed
+proc pin_side { inst } {
+  set master [$inst getMaster]
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set box [$mterm getBBox]
+    set sum [expr { $sum + ([$box xMin] + [$box xMax]) / 2.0 }]
+    incr count
+  }
+  set mean [expr { $sum / $count }]
+  set west_side [expr { $mean < [$master getWidth] / 2.0 }]
+  if { [$inst getOrient] == "MY" || [$inst getOrient] == "R180" } {
+    set west_side [expr { !$west_side }]
+  }
+  return [expr { $west_side ? "west" : "east" }]
+}
+
+# routing layers
+set top_layer [limit top_layer]
+set max_layer [setting MAX_ROUTING_LAYER]
+result [expr { $max_layer == $top_layer }] routing_layers \
+  "signal routing up to $max_layer, specification's top layer $top_layer"
+
+if { $::env(CHECK_STAGE) == "floorplan" } {
+
+  # starting utilization: netlist, taps and macros over the core
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+  }
+  set utilization [expr { 100.0 * $area / ([$core dx] * double([$core dy])) }]
+  set target [setting START_UTILIZATION]
+  set tolerance [setting START_UTILIZATION_TOLERANCE 3]
+  result [expr { abs($utilization - $target) <= $tolerance }] start_utilization \
+    [format "%.1f%% against %s%% +- %s" $utilization $target $tolerance]
+
+  # macros: inside the core, fixed, apart, pins facing the logic
+  set logic_room [expr { int(5.0 * $units) }]
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set inside [expr { [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] }]
+    result [expr { $inside && [$inst isFixed] }] macro_placed "$name at [$inst getOrient], fixed and inside the core"
+
+    set side [pin_side $inst]
+    if { $side == "west" } {
+      set facing [odb::Rect [expr { [$box xMin] - $logic_room }] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+      set facing [odb::Rect [$box xMax] [$box yMin] [expr { [$box xMax] + $logic_room }] [$box yMax]]
+    }
+    set clear [expr { [$facing xMin] >= [$core xMin] && [$facing xMax] <= [$core xMax] }]
+    foreach other [macros] {
+      if { $other != $inst && [overlaps $facing [$other getBBox]] } {
+        set clear 0
+      }
+    }
+    result $clear macro_orientation "$name has its pins on the $side side, facing logic"
+  }
+
+  # supply pins on the specification's top supply layer
+  set supply_layer [limit top_supply_layer]
+  foreach net {VDD VSS} {
+    set layers {}
+    foreach bterm [[$block findNet $net] getBTerms] {
+      lappend layers [port_layer $bterm]
+    }
+    set layers [lsort -unique $layers]
+    result [expr { $layers == [list $supply_layer] }] supply_pins "$net pins on $layers, specification's $supply_layer"
+  }
+} else {
+
+  # keep-outs around the macros
+  set halo_x [expr { int([setting MACRO_ROWS_HALO_X 0] * $units) }]
+  set halo_y [expr { int([setting MACRO_ROWS_HALO_Y 0] * $units) }]
+  set intruders 0
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    set keep_out [odb::Rect [expr { [$box xMin] - $halo_x + 1 }] [expr { [$box yMin] - $halo_y + 1 }] \
+      [expr { [$box xMax] + $halo_x - 1 }] [expr { [$box yMax] + $halo_y - 1 }]]
+    foreach cell [$block getInsts] {
+      if { ![[$cell getMaster] isBlock] && [overlaps $keep_out [$cell getBBox]] } {
+        incr intruders
+      }
+    }
+  }
+  result [expr { $intruders == 0 }] macro_keep_out "$intruders cells within the macros' halo"
+
+  # named keep-outs, such as spare room held for later cells
+  foreach blockage [$block getBlockages] {
+    if { [$blockage getInstance] != "NULL" } {
+      continue
+    }
+    set box [$blockage getBBox]
+    set limit [$blockage getMaxDensity]
+    set cell_area 0.0
+    foreach cell [$block getInsts] {
+      set cell_box [$cell getBBox]
+      if { ![[$cell getMaster] isBlock] && [overlaps $box $cell_box] } {
+        set cell_area [expr { $cell_area + double([$cell_box dx]) * [$cell_box dy] }]
+      }
+    }
+    set density [expr { 100.0 * $cell_area / ([$box dx] * double([$box dy])) }]
+    result [expr { $density <= $limit + 5.0 }] placement_keep_out \
+      [format "%.1f%% of the blockage at (%.1f %.1f) filled, limit %.0f%%" $density \
+        [expr { [$box xMin] / double($units) }] [expr { [$box yMin] / double($units) }] $limit]
+  }
+
+  # pin sides and layers: PIN_SIDES pairs a port pattern with its edge,
+  # first match wins
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] != "SIGNAL" && [$bterm getSigType] != "CLOCK" } {
+      continue
+    }
+    set name [$bterm getName]
+    set expected ""
+    foreach rule [setting PIN_SIDES] {
+      lassign [split $rule :] pattern edge
+      if { [string match $pattern $name] } {
+        set expected $edge
+        break
+      }
+    }
+    set layer [port_layer $bterm]
+    if { $expected == "" || [port_edge $bterm] != $expected || [layer_number $layer] > [layer_number $top_layer] } {
+      lappend misplaced "$name ([port_edge $bterm] $layer)"
+    }
+  }
+  result [expr { [llength $misplaced] == 0 }] pin_sides \
+    "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 9]"
+
+  # bank pins over the logic between the sram columns
+  if { [setting PINS_BETWEEN_MACROS 0] } {
+    set west [$die xMin]
+    set east [$die xMax]
+    set middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
+    foreach inst [macros] {
+      set box [$inst getBBox]
+      if { [$box xMax] < $middle } {
+        set west [expr { max($west, [$box xMax]) }]
+      } else {
+        set east [expr { min($east, [$box xMin]) }]
+      }
+    }
+    set outside 0
+    foreach bterm [$block getBTerms] {
+      set box [$bterm getBBox]
+      if { [$bterm getSigType] != "POWER" && [$bterm getSigType] != "GROUND" && ([$box xMin] < $west || [$box xMax] > $east) } {
+        incr outside
+      }
+    }
+    result [expr { $outside == 0 }] pins_between_macros "$outside pins over the sram columns"
+  }
+
+  # scan chains: followed from each scan_in through buffers and inverters
+  # to scan_out, one clock each, every scan flop on exactly one chain
+  set seen [dict create]
+  foreach chain [setting SCAN_CHAINS] {
+    lassign [split $chain :] index clock
+    set clocked [dict create]
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      dict set clocked [[sta::sta_to_db_inst $cell] getName] 1
+    }
+
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    set out_port [$block findBTerm scan_out\[$index\]]
+    set length 0
+    set inversions 0
+    set foreign 0
+    set broken ""
+    set last ""
+    while { 1 } {
+      set pending [list [list $net 0]]
+      set next {}
+      set reaches_out 0
+      while { [llength $pending] } {
+        lassign [lindex $pending 0] visit parity
+        set pending [lrange $pending 1 end]
+        if { [lsearch [$visit getBTerms] $out_port] >= 0 } {
+          set reaches_out 1
+          set out_parity $parity
+        }
+        foreach iterm [$visit getITerms] {
+          set master [[$iterm getInst] getMaster]
+          set pin [[$iterm getMTerm] getName]
+          if { [string match SDFH* [$master getName]] && $pin == "SI" } {
+            lappend next [list [$iterm getInst] $parity]
+          } elseif { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]] } {
+            foreach output [[$iterm getInst] getITerms] {
+              if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+                lappend pending [list [$output getNet] [expr { $parity ^ [string match INV* [$master getName]] }]]
+              }
+            }
+          }
+        }
+      }
+      if { [llength $next] == 0 && $reaches_out } {
+        incr inversions $out_parity
+        break
+      }
+      if { [llength $next] != 1 } {
+        set broken "[llength $next] scan inputs after [expr { $last == "" ? "scan_in" : $last }]"
+        break
+      }
+      lassign [lindex $next 0] flop parity
+      set last [$flop getName]
+      if { [dict exists $seen $last] } {
+        set broken "$last is on two chains"
+        break
+      }
+      dict set seen $last 1
+      if { ![dict exists $clocked $last] } {
+        incr foreign
+      }
+      incr length
+      incr inversions [expr { $parity + 1 }]
+      set net [[$flop findITerm QN] getNet]
+    }
+    result [expr { $broken == "" }] scan_chain_$index "$length flops from scan_in\[$index\] to scan_out\[$index\] $broken"
+    result [expr { $foreign == 0 }] scan_clock_$index "$foreign flops not clocked by $clock"
+    set last_excluded [setting SCAN_NOT_LAST "*stage1*"]
+    result [expr { ![string match $last_excluded $last] }] scan_end_$index "chain ends on $last, [expr { $inversions % 2 ? "inverting" : "not inverting" }]"
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      incr scan_flops
+    }
+  }
+  result [expr { $scan_flops == [dict size $seen] }] scan_coverage "[dict size $seen] of $scan_flops scan flops on chains"
+
+  # every other scan input feeds a partition's chain
+  set own {}
+  foreach chain [setting SCAN_CHAINS] {
+    lappend own scan_in\[[lindex [split $chain :] 0]\]
+  }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![string match scan_in* $name] || [lsearch -exact $own $name] >= 0 } {
+      continue
+    }
+    set feeds_block 0
+    if { [$bterm getNet] != "NULL" } {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set feeds_block 1
+        }
+      }
+    }
+    result $feeds_block scan_port "$name feeds a partition's chain"
+  }
+
+  # the scan enable reaches every scan flop, true, through a buffer tree
+  set largest 0
+  set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+  set enabled 0
+  set inverted 0
+  while { [llength $pending] } {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    set largest [expr { max($largest, [llength [$net getITerms]] - 1) }]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]] } {
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [list [$output getNet] [expr { $parity ^ [string match INV* [$master getName]] }]]
+          }
+        }
+      } elseif { [[$iterm getMTerm] getName] == "SE" && [string match SDFH* [$master getName]] } {
+        if { $parity } { incr inverted } else { incr enabled }
+      }
+    }
+  }
+  set fanout_limit [setting SCAN_ENABLE_FANOUT 64]
+  result [expr { $enabled == $scan_flops && $largest <= $fanout_limit }] scan_enable_tree \
+    "$enabled of $scan_flops scan enables reached, $inverted inverted, largest fanout $largest (limit $fanout_limit)"
+}
+
+puts "$failures checks failed"
+if { $failures } {
+  exit 1
+}
