@@ -1,0 +1,102 @@
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 6
+PROJECT_BUILD ?= $(CURDIR)/build
+IMAGE_EXE ?= /usr/local/bin/openroad
+IMAGE_RESOLUTION ?= 0.1
+
+# netlists and constraints from synthesis
+bank_NETLIST ?= $(PROJECT_BUILD)/bank/synth/zsc_bank.v
+bank_SDC ?= $(CURDIR)/constraints/zsc_bank.func.sdc
+codec_NETLIST ?= $(PROJECT_BUILD)/codec/synth/zsc_codec.v
+codec_SDC ?= $(CURDIR)/constraints/zsc_codec.func.sdc
+top_NETLIST ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
+top_SDC ?= $(CURDIR)/constraints/zsc_top.func.sdc
+
+# scan flops stay free to be sized; flops without a scan twin are barred
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+pnr_dir = $(PROJECT_BUILD)/$(1)/pnr
+pnr_results = $(call pnr_dir,$(1))/results
+pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(if $(CHECK_CONFIG),$(abspath $(CHECK_CONFIG)),$(CURDIR)/flow/$(1)/config.mk) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	PROJECT_BUILD=$(PROJECT_BUILD) \
+	SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
+	RESULTS_DIR=$(call pnr_results,$(1)) LOG_DIR=$(call pnr_dir,$(1))/logs \
+	REPORTS_DIR=$(call pnr_dir,$(1))/reports OBJECTS_DIR=$(call pnr_dir,$(1))/objects \
+	DONT_USE_CELLS='$(PNR_DONT_USE)'
+
+.PHONY: FORCE
+FORCE:
+
+# A stage's key holds the hashes of its inputs and is rewritten only when
+# they change, so a stage runs again on new content and never on a new date.
+# $(1) level, $(2) stage, $(3) databases and constraints before it, $(4)
+# scripts of the stage, $(5) further flow targets run with it
+define pnr_stage
+$(call pnr_results,$(1))/$(2).odb: $(call pnr_results,$(1))/$(2).key
+	$$(call orfs,$(1)) do-$(2) $(5)
+
+$(call pnr_results,$(1))/$(2).key: $(3) $(4) $(call pnr_settings,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $$(filter-out FORCE,$$^) | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+define pnr_level
+$(call pnr_results,$(1))/1_synth.sdc: $(call pnr_results,$(1))/1_synth.odb
+$(call pnr_results,$(1))/2_1_floorplan.sdc: $(call pnr_results,$(1))/2_1_floorplan.odb
+$(call pnr_results,$(1))/2_floorplan.sdc: $(call pnr_results,$(1))/2_1_floorplan.odb
+
+$(call pnr_results,$(1))/1_2_yosys.v: FORCE
+	@mkdir -p $$(@D)
+	@test -f $($(1)_NETLIST) || { echo "no netlist $($(1)_NETLIST)"; exit 1; }
+	@cmp -s $($(1)_NETLIST) $$@ || cp $($(1)_NETLIST) $$@
+
+$(call pnr_results,$(1))/1_2_yosys.sdc: FORCE
+	@mkdir -p $$(@D)
+	@test -f $($(1)_SDC) || { echo "no constraints $($(1)_SDC)"; exit 1; }
+	@cmp -s $($(1)_SDC) $$@ || cp $($(1)_SDC) $$@
+
+$(eval $(call pnr_stage,$(1),1_synth,$(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc))
+$(eval $(call pnr_stage,$(1),2_1_floorplan,$(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc,$(CURDIR)/flow/scripts/scan_swap.tcl,do-2_floorplan.sdc))
+$(eval $(call pnr_stage,$(1),2_2_floorplan_macro,$(call pnr_results,$(1))/2_1_floorplan.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/macros.tcl)))
+$(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_floorplan_macro.odb $(call pnr_results,$(1))/2_1_floorplan.sdc))
+$(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(CURDIR)/flow/$(1)/pdn.tcl,do-2_floorplan))
+$(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl))
+$(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
+$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc))
+$(eval $(call pnr_stage,$(1),3_4_place_resized,$(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/2_floorplan.sdc))
+$(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,,do-3_place do-3_place.sdc))
+
+# timing, area and the flow's own failures of the placed level
+$(call pnr_dir,$(1))/place_report.txt: $(call pnr_results,$(1))/3_5_place_dp.odb $(CURDIR)/flow/scripts/report_place.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+		PLACE_REPORT=$$@.new SYNTH_LOG=$(call pnr_dir,$(1))/logs/1_synth.log
+	mv $$@.new $$@
+
+# picture of the placed level, drawn by openroad from the DEF
+$(call pnr_dir,$(1))/$(1)_place.png: $(call pnr_dir,$(1))/place_report.txt $(CURDIR)/flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run OPENROAD_EXE=$(IMAGE_EXE) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image \
+		IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
+
+.PHONY: place-$(1) floorplan-$(1) check-floorplan-$(1) image-$(1)
+image-$(1): $(call pnr_dir,$(1))/$(1)_place.png
+
+floorplan-$(1): $(call pnr_results,$(1))/2_4_floorplan_pdn.odb
+
+place-$(1): $(call pnr_dir,$(1))/place_report.txt
+	@cat $$<
+
+check-floorplan-$(1): $(call pnr_results,$(1))/3_5_place_dp.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=floorplan
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_place \
+		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=place
+endef
+
+$(foreach level,bank codec top,$(eval $(call pnr_level,$(level))))
