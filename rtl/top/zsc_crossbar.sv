@@ -29,7 +29,7 @@ module zsc_crossbar
   output logic [BANKS-1:0][7:0] xq_sref,
   output logic [BANKS-1:0][1:0] xq_state,
   output logic [BANKS-1:0] xq_face,
-  output logic [BANKS-1:0][TAG_W-1:0] xq_tag,
+  output logic [BANKS-1:0][ENTRY_W-1:0] xq_entry,
   output logic [BANKS-1:0][1:0] xq_pipe,
   input  logic [BANKS-1:0] xq_credit
 );
@@ -110,7 +110,6 @@ module zsc_crossbar
   end
 
   // crossbar register
-  // The return window entry travels in the tag and picks the result slot on the way back.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       xq_tile[b] <= head_tile[chosen[b]];
@@ -120,7 +119,7 @@ module zsc_crossbar
       xq_sref[b] <= head_sref[chosen[b]];
       xq_state[b] <= head_state[chosen[b]];
       xq_face[b] <= head_face[chosen[b]];
-      xq_tag[b] <= TAG_W'(head_entry[chosen[b]]);
+      xq_entry[b] <= head_entry[chosen[b]];
       xq_pipe[b] <= chosen[b];
     end
   end

@@ -20,44 +20,37 @@ module zsc_fill_bus
   output logic [BANKS-1:0][BEAT_W-1:0] bank_data
 );
 
-  localparam int SIDES = 2;
+  logic [BANKS-1:0] valid_q;
+  logic plane_q;
+  logic [SLOT_W-1:0] slot_q;
+  logic [2:0] beat_q;
+  logic [BEAT_W-1:0] data_q;
 
-  // One register stage for each half of the die, placed where the bus reaches banks 0 and 1
-  // in the west and banks 2 and 3 in the east.
-  logic [SIDES-1:0][1:0] valid_q;
-  logic [SIDES-1:0] plane_q;
-  logic [SIDES-1:0][SLOT_W-1:0] slot_q;
-  logic [SIDES-1:0][2:0] beat_q;
-  logic [SIDES-1:0][BEAT_W-1:0] data_q;
-
+  // Only the addressed bank sees a valid beat, the rest of the bus is shared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      for (int side = 0; side < SIDES; side++) begin
-        for (int i = 0; i < 2; i++) begin
-          valid_q[side][i] <= codec_valid & (codec_bank == 2'(2 * side + i));
-        end
+      for (int b = 0; b < BANKS; b++) begin
+        valid_q[b] <= codec_valid & (codec_bank == 2'(b));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int side = 0; side < SIDES; side++) begin
-      plane_q[side] <= codec_plane;
-      slot_q[side] <= codec_slot;
-      beat_q[side] <= codec_beat;
-      data_q[side] <= codec_data;
-    end
+    plane_q <= codec_plane;
+    slot_q <= codec_slot;
+    beat_q <= codec_beat;
+    data_q <= codec_data;
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_valid[b] = valid_q[b / 2][b % 2];
-      bank_plane[b] = plane_q[b / 2];
-      bank_slot[b] = slot_q[b / 2];
-      bank_beat[b] = beat_q[b / 2];
-      bank_data[b] = data_q[b / 2];
+      bank_valid[b] = valid_q[b];
+      bank_plane[b] = plane_q;
+      bank_slot[b] = slot_q;
+      bank_beat[b] = beat_q;
+      bank_data[b] = data_q;
     end
   end
 

@@ -24,13 +24,7 @@ module zsc_fill_request_arbiter
   localparam int COUNT_W = $clog2(QUEUE + 1);
   localparam int CREDIT_W = $clog2(FRQ_QUEUE_DEPTH + 1);
 
-  // input registers
-  logic [BANKS-1:0] valid_q;
-  logic [BANKS-1:0] plane_q;
-  logic [BANKS-1:0][BTILE_W-1:0] tile_q;
-  logic [BANKS-1:0][SLOT_W-1:0] slot_q;
-
-  // bank queues
+  // bank queues, written straight from the bank pins
   logic [BANKS-1:0][COUNT_W-1:0] count_q;
   logic [BANKS-1:0][POINTER_W-1:0] write_q;
   logic [BANKS-1:0][POINTER_W-1:0] read_q;
@@ -55,20 +49,6 @@ module zsc_fill_request_arbiter
   logic [TILE_W-1:0] codec_tile_q;
   logic [SLOT_W-1:0] codec_slot_q;
   logic [BANKS-1:0] bank_credit_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= bank_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    plane_q <= bank_plane;
-    tile_q <= bank_tile;
-    slot_q <= bank_slot;
-  end
 
   // round-robin over banks whose head request has a codec credit in its plane
   always_comb begin
@@ -104,8 +84,8 @@ module zsc_fill_request_arbiter
     end else begin
       credit_in_q <= codec_credit;
       for (int b = 0; b < BANKS; b++) begin
-        count_q[b] <= count_q[b] + COUNT_W'(valid_q[b]) - COUNT_W'(found && (chosen == 2'(b)));
-        if (valid_q[b]) begin
+        count_q[b] <= count_q[b] + COUNT_W'(bank_valid[b]) - COUNT_W'(found && (chosen == 2'(b)));
+        if (bank_valid[b]) begin
           write_q[b] <= write_q[b] + 1'b1;
         end
         if (found && (chosen == 2'(b))) begin
@@ -123,10 +103,10 @@ module zsc_fill_request_arbiter
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (valid_q[b]) begin
-        queue_plane_q[b][write_q[b]] <= plane_q[b];
-        queue_tile_q[b][write_q[b]] <= tile_q[b];
-        queue_slot_q[b][write_q[b]] <= slot_q[b];
+      if (bank_valid[b]) begin
+        queue_plane_q[b][write_q[b]] <= bank_plane[b];
+        queue_tile_q[b][write_q[b]] <= bank_tile[b];
+        queue_slot_q[b][write_q[b]] <= bank_slot[b];
       end
     end
   end
@@ -135,19 +115,19 @@ module zsc_fill_request_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       codec_valid_q <= 1'b0;
-      codec_plane_q <= 1'b0;
-      codec_tile_q <= '0;
-      codec_slot_q <= '0;
       bank_credit_q <= '0;
     end else begin
       codec_valid_q <= found;
-      codec_plane_q <= chosen_plane;
-      codec_tile_q <= {queue_tile_q[chosen][read_q[chosen]], chosen};
-      codec_slot_q <= queue_slot_q[chosen][read_q[chosen]];
       for (int b = 0; b < BANKS; b++) begin
         bank_credit_q[b] <= found && (chosen == 2'(b));
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    codec_plane_q <= chosen_plane;
+    codec_tile_q <= {queue_tile_q[chosen][read_q[chosen]], chosen};
+    codec_slot_q <= queue_slot_q[chosen][read_q[chosen]];
   end
 
   assign codec_valid = codec_valid_q;

@@ -40,100 +40,144 @@ module zsc_pipe_input
   input  logic head_take
 );
 
-  localparam int BUFFER = 2;
-
+  // the head register feeds the crossbar, the second holds a quad behind it
   logic ready_q;
   logic [1:0] startup_q;
-  logic [1:0] count_q;
-  logic write_q;
-  logic read_q;
+  logic head_valid_q;
+  logic second_valid_q;
   logic last_valid_q;
-  logic [TILE_W-1:0] last_tile_q;
 
-  logic [BUFFER-1:0][1:0] bank_q;
-  logic [BUFFER-1:0] continues_q;
-  logic [BUFFER-1:0][BTILE_W-1:0] tile_q;
-  logic [BUFFER-1:0][3:0] pos_q;
-  logic [BUFFER-1:0][3:0] mask_q;
-  logic [BUFFER-1:0][DEPTH_W-1:0] depth_q;
-  logic [BUFFER-1:0][7:0] sref_q;
-  logic [BUFFER-1:0][1:0] state_q;
-  logic [BUFFER-1:0] face_q;
-  logic [BUFFER-1:0][ENTRY_W-1:0] entry_q;
+  logic [1:0] head_bank_q;
+  logic head_continues_q;
+  logic [BTILE_W-1:0] head_tile_q;
+  logic [3:0] head_pos_q;
+  logic [3:0] head_mask_q;
+  logic [DEPTH_W-1:0] head_depth_q;
+  logic [7:0] head_sref_q;
+  logic [1:0] head_state_q;
+  logic head_face_q;
+  logic [ENTRY_W-1:0] head_entry_q;
+
+  logic [1:0] second_bank_q;
+  logic second_continues_q;
+  logic [BTILE_W-1:0] second_tile_q;
+  logic [3:0] second_pos_q;
+  logic [3:0] second_mask_q;
+  logic [DEPTH_W-1:0] second_depth_q;
+  logic [7:0] second_sref_q;
+  logic [1:0] second_state_q;
+  logic second_face_q;
+  logic [ENTRY_W-1:0] second_entry_q;
 
   logic continues;
-  logic [1:0] count_next;
+  logic head_free;
+  logic head_from_second;
+  logic head_from_port;
+  logic second_from_port;
+  logic head_valid_next;
+  logic second_valid_next;
   logic window_room;
   logic hold_clear;
   logic ready_next;
 
   assign quad_ready = ready_q;
   assign accept = quad_valid & ready_q;
-  assign continues = last_valid_q & (quad_tile == last_tile_q);
+
+  // The last accepted quad is in the second register while that is valid, otherwise in the
+  // head register, which keeps it after it has been taken.
+  assign continues = last_valid_q & (quad_tile == (second_valid_q ? {second_tile_q, second_bank_q} : {head_tile_q, head_bank_q}));
+
+  // buffer moves
+  assign head_free = ~head_valid_q | head_take;
+  assign head_from_second = head_free & second_valid_q;
+  assign head_from_port = head_free & ~second_valid_q & accept;
+  assign second_from_port = accept & ~head_from_port;
+  assign head_valid_next = head_from_second | head_from_port | (head_valid_q & ~head_take);
+  assign second_valid_next = second_from_port | (second_valid_q & ~head_from_second);
 
   // ready for the next cycle
-  assign count_next = count_q + {1'b0, accept} - {1'b0, head_take};
   assign window_room = (window_count + {{ENTRY_W{1'b0}}, accept}) < (ENTRY_W + 1)'(RETURN_WINDOW);
 
   // The next quad is unknown once this one is taken, so while any slot is held, ready rises
   // only for a waiting quad whose slot is free.
   assign hold_clear = (slot_hold == 4'b0000) | (quad_valid & ~accept & ~slot_hold[quad_state]);
 
-  assign ready_next = (startup_q == 2'd3) & (count_next != 2'd2) & window_room & hold_clear;
+  assign ready_next = (startup_q == 2'd3) & ~second_valid_next & window_room & hold_clear;
 
   // control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       startup_q <= 2'd0;
-      count_q <= 2'd0;
-      write_q <= 1'b0;
-      read_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      second_valid_q <= 1'b0;
       last_valid_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      count_q <= count_next;
+      head_valid_q <= head_valid_next;
+      second_valid_q <= second_valid_next;
       if (startup_q != 2'd3) begin
         startup_q <= startup_q + 2'd1;
       end
       if (accept) begin
-        write_q <= ~write_q;
         last_valid_q <= 1'b1;
       end
-      if (head_take) begin
-        read_q <= ~read_q;
-      end
     end
   end
 
-  // buffer entries
+  // head register
   always_ff @(posedge clk) begin
-    if (accept) begin
-      bank_q[write_q] <= quad_tile[1:0];
-      continues_q[write_q] <= continues;
-      tile_q[write_q] <= quad_tile[TILE_W-1:2];
-      pos_q[write_q] <= quad_pos;
-      mask_q[write_q] <= quad_mask;
-      depth_q[write_q] <= quad_depth;
-      sref_q[write_q] <= quad_sref;
-      state_q[write_q] <= quad_state;
-      face_q[write_q] <= quad_face;
-      entry_q[write_q] <= window_tail;
-      last_tile_q <= quad_tile;
+    if (head_from_second) begin
+      head_bank_q <= second_bank_q;
+      head_continues_q <= second_continues_q;
+      head_tile_q <= second_tile_q;
+      head_pos_q <= second_pos_q;
+      head_mask_q <= second_mask_q;
+      head_depth_q <= second_depth_q;
+      head_sref_q <= second_sref_q;
+      head_state_q <= second_state_q;
+      head_face_q <= second_face_q;
+      head_entry_q <= second_entry_q;
+    end else if (head_from_port) begin
+      head_bank_q <= quad_tile[1:0];
+      head_continues_q <= continues;
+      head_tile_q <= quad_tile[TILE_W-1:2];
+      head_pos_q <= quad_pos;
+      head_mask_q <= quad_mask;
+      head_depth_q <= quad_depth;
+      head_sref_q <= quad_sref;
+      head_state_q <= quad_state;
+      head_face_q <= quad_face;
+      head_entry_q <= window_tail;
     end
   end
 
-  // head
-  assign head_valid = (count_q != 2'd0);
-  assign head_bank = bank_q[read_q];
-  assign head_continues = continues_q[read_q];
-  assign head_tile = tile_q[read_q];
-  assign head_pos = pos_q[read_q];
-  assign head_mask = mask_q[read_q];
-  assign head_depth = depth_q[read_q];
-  assign head_sref = sref_q[read_q];
-  assign head_state = state_q[read_q];
-  assign head_face = face_q[read_q];
-  assign head_entry = entry_q[read_q];
+  // second register
+  always_ff @(posedge clk) begin
+    if (second_from_port) begin
+      second_bank_q <= quad_tile[1:0];
+      second_continues_q <= continues;
+      second_tile_q <= quad_tile[TILE_W-1:2];
+      second_pos_q <= quad_pos;
+      second_mask_q <= quad_mask;
+      second_depth_q <= quad_depth;
+      second_sref_q <= quad_sref;
+      second_state_q <= quad_state;
+      second_face_q <= quad_face;
+      second_entry_q <= window_tail;
+    end
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_bank = head_bank_q;
+  assign head_continues = head_continues_q;
+  assign head_tile = head_tile_q;
+  assign head_pos = head_pos_q;
+  assign head_mask = head_mask_q;
+  assign head_depth = head_depth_q;
+  assign head_sref = head_sref_q;
+  assign head_state = head_state_q;
+  assign head_face = head_face_q;
+  assign head_entry = head_entry_q;
 
 endmodule

@@ -276,14 +276,16 @@ module zsc_regfile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid_q <= 1'b0;
-      cfg_addr_q <= '0;
-      cfg_data_q <= '0;
-    end else if (command_send) begin
-      cfg_valid_q <= 1'b1;
+    end else begin
+      cfg_valid_q <= command_send | (commit & kept_outside);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_send) begin
       cfg_addr_q <= REG_CODEC_FLUSH;
       cfg_data_q <= {30'd0, command_bits_q};
     end else begin
-      cfg_valid_q <= commit & kept_outside;
       cfg_addr_q <= access_addr;
       cfg_data_q <= write_value;
     end

@@ -9,10 +9,8 @@ module zsc_return_path
   // quads accepted at the pipe input
   input  logic accept,
   input  logic [TAG_W-1:0] accept_tag,
-  input  logic [1:0] accept_state,
   output logic [ENTRY_W:0] window_count,
   output logic [ENTRY_W-1:0] window_tail,
-  output logic [3:0] slot_busy,
 
   // this pipe's results at the bank pins
   input  logic [BANKS-1:0] arrive_valid,
@@ -26,7 +24,7 @@ module zsc_return_path
 );
 
   localparam int ENTRIES = RETURN_WINDOW;
-  localparam int ADVANCE = 4;
+  localparam int ADVANCE = 2;
 
   // window, oldest outstanding quad at head
   logic [ENTRY_W:0] head_q;
@@ -34,7 +32,6 @@ module zsc_return_path
   logic [ENTRIES-1:0] outstanding_q;
   logic [ENTRIES-1:0] stored_q;
   logic [ENTRIES-1:0][TAG_W-1:0] tag_q;
-  logic [ENTRIES-1:0][1:0] state_q;
   logic [ENTRIES-1:0][3:0] mask_q;
 
   logic result_valid_q;
@@ -52,22 +49,21 @@ module zsc_return_path
   logic [ENTRY_W:0] advance;
   logic advance_blocked;
   logic [ENTRY_W-1:0] advance_entry;
-  logic [ENTRY_W-1:0] oldest_entry;
   logic [ENTRIES-1:0] outstanding_next;
   logic [ENTRIES-1:0] stored_next;
 
   assign window_count = tail_q - head_q;
   assign window_tail = tail_q[ENTRY_W-1:0];
 
-  // oldest stored result
+  // Stored results leave lowest entry first. One can wait behind later ones only until the
+  // window fills, which stops new arrivals.
   always_comb begin
     stored_found = 1'b0;
-    stored_pick = head_q[ENTRY_W-1:0];
+    stored_pick = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      oldest_entry = head_q[ENTRY_W-1:0] + ENTRY_W'(i);
-      if (!stored_found && stored_q[oldest_entry]) begin
+      if (!stored_found && stored_q[i]) begin
         stored_found = 1'b1;
-        stored_pick = oldest_entry;
+        stored_pick = ENTRY_W'(i);
       end
     end
   end
@@ -157,21 +153,10 @@ module zsc_return_path
   always_ff @(posedge clk) begin
     if (accept) begin
       tag_q[tail_q[ENTRY_W-1:0]] <= accept_tag;
-      state_q[tail_q[ENTRY_W-1:0]] <= accept_state;
     end
     for (int b = 0; b < BANKS; b++) begin
       if (keep[b]) begin
         mask_q[arrive_entry[b]] <= arrive_mask[b];
-      end
-    end
-  end
-
-  // slots in use by outstanding quads
-  always_comb begin
-    slot_busy = 4'b0000;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (outstanding_q[i]) begin
-        slot_busy[state_q[i]] = 1'b1;
       end
     end
   end

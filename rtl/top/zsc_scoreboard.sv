@@ -7,7 +7,6 @@ module zsc_scoreboard
   // park
   input  logic [BANKS-1:0] park_valid,
   input  logic [BANKS-1:0][WQ_W-1:0] park_entry,
-  input  logic [BANKS-1:0][BTILE_W-1:0] park_tile,
   input  logic [BANKS-1:0][SLOT_W-1:0] park_dslot,
   input  logic [BANKS-1:0][SLOT_W-1:0] park_sslot,
   input  logic [BANKS-1:0] park_stencil_en,
@@ -25,7 +24,8 @@ module zsc_scoreboard
 
   // evict
   input  logic [BANKS-1:0] evict_valid,
-  input  logic [BANKS-1:0][BTILE_W-1:0] evict_tile,
+  input  logic [BANKS-1:0] evict_plane,
+  input  logic [BANKS-1:0][SLOT_W-1:0] evict_slot,
   input  logic [BANKS-1:0] evict_other_busy,
   output logic [BANKS-1:0] evict_reply_valid,
   output logic [BANKS-1:0] evict_agree,
@@ -34,25 +34,8 @@ module zsc_scoreboard
   output logic [BANKS-1:0] stencil_wait
 );
 
-  // message registers at the bank pins
-  logic [BANKS-1:0] park_valid_q;
-  logic [BANKS-1:0][WQ_W-1:0] park_entry_q;
-  logic [BANKS-1:0][BTILE_W-1:0] park_tile_q;
-  logic [BANKS-1:0][SLOT_W-1:0] park_dslot_q;
-  logic [BANKS-1:0][SLOT_W-1:0] park_sslot_q;
-  logic [BANKS-1:0] park_stencil_en_q;
-  logic [BANKS-1:0] park_dpresent_q;
-  logic [BANKS-1:0] park_spresent_q;
-  logic [BANKS-1:0] present_valid_q;
-  logic [BANKS-1:0] present_plane_q;
-  logic [BANKS-1:0][SLOT_W-1:0] present_slot_q;
-  logic [BANKS-1:0] evict_valid_q;
-  logic [BANKS-1:0][BTILE_W-1:0] evict_tile_q;
-  logic [BANKS-1:0] evict_other_busy_q;
-
   // entries
   logic [BANKS-1:0][WAIT_DEPTH-1:0] live_q;
-  logic [BANKS-1:0][WAIT_DEPTH-1:0][BTILE_W-1:0] tile_q;
   logic [BANKS-1:0][WAIT_DEPTH-1:0][SLOT_W-1:0] dslot_q;
   logic [BANKS-1:0][WAIT_DEPTH-1:0][SLOT_W-1:0] sslot_q;
   logic [BANKS-1:0][WAIT_DEPTH-1:0] stencil_en_q;
@@ -82,31 +65,8 @@ module zsc_scoreboard
   logic [BANKS-1:0] tile_in_use;
   logic [BANKS-1:0] waits_for_stencil;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_valid_q <= '0;
-      present_valid_q <= '0;
-      evict_valid_q <= '0;
-    end else begin
-      park_valid_q <= park_valid;
-      present_valid_q <= present_valid;
-      evict_valid_q <= evict_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    park_entry_q <= park_entry;
-    park_tile_q <= park_tile;
-    park_dslot_q <= park_dslot;
-    park_sslot_q <= park_sslot;
-    park_stencil_en_q <= park_stencil_en;
-    park_dpresent_q <= park_dpresent;
-    park_spresent_q <= park_spresent;
-    present_plane_q <= present_plane;
-    present_slot_q <= present_slot;
-    evict_tile_q <= evict_tile;
-    evict_other_busy_q <= evict_other_busy;
-  end
+  // Messages are taken straight from the bank pins. The entry and reply registers are the
+  // top's register on each path.
 
   // release term
   zsc_release_term u_release_term (
@@ -137,11 +97,11 @@ module zsc_scoreboard
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < WAIT_DEPTH; e++) begin
-        depth_arrives[b][e] = present_valid_q[b] & (present_plane_q[b] == PLANE_DEPTH) & (dslot_q[b][e] == present_slot_q[b]);
-        stencil_arrives[b][e] = present_valid_q[b] & (present_plane_q[b] == PLANE_STENCIL) & (sslot_q[b][e] == present_slot_q[b]);
+        depth_arrives[b][e] = present_valid[b] & (present_plane[b] == PLANE_DEPTH) & (dslot_q[b][e] == present_slot[b]);
+        stencil_arrives[b][e] = present_valid[b] & (present_plane[b] == PLANE_STENCIL) & (sslot_q[b][e] == present_slot[b]);
       end
-      park_depth_arrives[b] = present_valid_q[b] & (present_plane_q[b] == PLANE_DEPTH) & (park_dslot_q[b] == present_slot_q[b]);
-      park_stencil_arrives[b] = present_valid_q[b] & (present_plane_q[b] == PLANE_STENCIL) & (park_sslot_q[b] == present_slot_q[b]);
+      park_depth_arrives[b] = present_valid[b] & (present_plane[b] == PLANE_DEPTH) & (park_dslot[b] == present_slot[b]);
+      park_stencil_arrives[b] = present_valid[b] & (present_plane[b] == PLANE_STENCIL) & (park_sslot[b] == present_slot[b]);
     end
   end
 
@@ -152,7 +112,7 @@ module zsc_scoreboard
       link_found[b] = 1'b0;
       link_pick[b] = '0;
       for (int e = 0; e < WAIT_DEPTH; e++) begin
-        if (live_q[b][e] && !releasing[b][e] && !successor_q[b][e] && (dslot_q[b][e] == park_dslot_q[b])) begin
+        if (live_q[b][e] && !releasing[b][e] && !successor_q[b][e] && (dslot_q[b][e] == park_dslot[b])) begin
           link_found[b] = 1'b1;
           link_pick[b] = WQ_W'(e);
         end
@@ -160,12 +120,14 @@ module zsc_scoreboard
     end
   end
 
-  // eviction check, including a park of this cycle
+  // A live entry has the victim's tile exactly when its recorded slot in the victim's plane is
+  // the victim's slot, because a tile has one slot a plane and a parked quad's slots hold its
+  // tile until the entry is released. The slots are compared instead of the 18-bit tiles.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      tile_in_use[b] = park_valid_q[b] & (park_tile_q[b] == evict_tile_q[b]);
+      tile_in_use[b] = park_valid[b] & (evict_slot[b] == ((evict_plane[b] == PLANE_DEPTH) ? park_dslot[b] : park_sslot[b]));
       for (int e = 0; e < WAIT_DEPTH; e++) begin
-        if (live_q[b][e] && (tile_q[b][e] == evict_tile_q[b])) begin
+        if (live_q[b][e] && (evict_slot[b] == ((evict_plane[b] == PLANE_DEPTH) ? dslot_q[b][e] : sslot_q[b][e]))) begin
           tile_in_use[b] = 1'b1;
         end
       end
@@ -190,10 +152,10 @@ module zsc_scoreboard
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         for (int e = 0; e < WAIT_DEPTH; e++) begin
-          if (park_valid_q[b] && (park_entry_q[b] == WQ_W'(e))) begin
+          if (park_valid[b] && (park_entry[b] == WQ_W'(e))) begin
             live_q[b][e] <= 1'b1;
-            dpresent_q[b][e] <= park_dpresent_q[b] | park_depth_arrives[b];
-            spresent_q[b][e] <= park_spresent_q[b] | park_stencil_arrives[b];
+            dpresent_q[b][e] <= park_dpresent[b] | park_depth_arrives[b];
+            spresent_q[b][e] <= park_spresent[b] | park_stencil_arrives[b];
             linked_q[b][e] <= link_found[b];
             successor_q[b][e] <= 1'b0;
           end else begin
@@ -209,7 +171,7 @@ module zsc_scoreboard
             if (linked_q[b][e] && release_found[b] && (release_pick[b] == link_q[b][e])) begin
               linked_q[b][e] <= 1'b0;
             end
-            if (park_valid_q[b] && link_found[b] && (link_pick[b] == WQ_W'(e))) begin
+            if (park_valid[b] && link_found[b] && (link_pick[b] == WQ_W'(e))) begin
               successor_q[b][e] <= 1'b1;
             end
           end
@@ -222,11 +184,10 @@ module zsc_scoreboard
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < WAIT_DEPTH; e++) begin
-        if (park_valid_q[b] && (park_entry_q[b] == WQ_W'(e))) begin
-          tile_q[b][e] <= park_tile_q[b];
-          dslot_q[b][e] <= park_dslot_q[b];
-          sslot_q[b][e] <= park_sslot_q[b];
-          stencil_en_q[b][e] <= park_stencil_en_q[b];
+        if (park_valid[b] && (park_entry[b] == WQ_W'(e))) begin
+          dslot_q[b][e] <= park_dslot[b];
+          sslot_q[b][e] <= park_sslot[b];
+          stencil_en_q[b][e] <= park_stencil_en[b];
           link_q[b][e] <= link_pick[b];
         end
       end
@@ -244,8 +205,8 @@ module zsc_scoreboard
     end else begin
       release_valid_q <= release_found;
       release_entry_q <= release_pick;
-      evict_reply_valid_q <= evict_valid_q;
-      evict_agree_q <= evict_valid_q & ~evict_other_busy_q & ~tile_in_use;
+      evict_reply_valid_q <= evict_valid;
+      evict_agree_q <= evict_valid & ~evict_other_busy & ~tile_in_use;
       stencil_wait_q <= waits_for_stencil;
     end
   end

@@ -61,7 +61,6 @@ module zsc_top
 );
 
   localparam int ENTRY_W = $clog2(RETURN_WINDOW);
-  localparam int CFG_W = 1 + 10 + 32;
   localparam int PARTITIONS = BANKS + 1;
 
   // resets
@@ -73,7 +72,8 @@ module zsc_top
   logic [PIPES-1:0] accept;
   logic [PIPES-1:0][ENTRY_W:0] window_count;
   logic [PIPES-1:0][ENTRY_W-1:0] window_tail;
-  logic [PIPES-1:0][3:0] pipe_slot_busy;
+  logic [PIPES-1:0][1:0] accept_state;
+  logic [BANKS-1:0][1:0] result_state;
   logic [3:0] slot_busy;
   logic [3:0] slot_busy_q;
   logic [3:0] regfile_hold;
@@ -101,6 +101,7 @@ module zsc_top
   logic [BANKS-1:0][7:0] xq_sref;
   logic [BANKS-1:0][1:0] xq_state;
   logic [BANKS-1:0] xq_face;
+  logic [BANKS-1:0][ENTRY_W-1:0] xq_entry;
   logic [BANKS-1:0][TAG_W-1:0] xq_tag;
   logic [BANKS-1:0][1:0] xq_pipe;
   logic [BANKS-1:0] xq_credit;
@@ -160,7 +161,11 @@ module zsc_top
   // pairing scoreboard
   logic [BANKS-1:0] sb_park_valid;
   logic [BANKS-1:0][WQ_W-1:0] sb_park_entry;
+  // the scoreboard compares slots, which stand for the tiles while a quad is parked
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [BANKS-1:0][BTILE_W-1:0] sb_park_tile;
+  logic [BANKS-1:0][BTILE_W-1:0] sb_evict_tile;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [BANKS-1:0][SLOT_W-1:0] sb_park_dslot;
   logic [BANKS-1:0][SLOT_W-1:0] sb_park_sslot;
   logic [BANKS-1:0] sb_park_stencil_en;
@@ -172,12 +177,8 @@ module zsc_top
   logic [BANKS-1:0] sb_release_valid;
   logic [BANKS-1:0][WQ_W-1:0] sb_release_entry;
   logic [BANKS-1:0] sb_evict_valid;
-  // the refusal rule needs only the victim's tile
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [BANKS-1:0] sb_evict_plane;
   logic [BANKS-1:0][SLOT_W-1:0] sb_evict_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [BANKS-1:0][BTILE_W-1:0] sb_evict_tile;
   logic [BANKS-1:0] sb_evict_other_busy;
   logic [BANKS-1:0] sb_evict_reply_valid;
   logic [BANKS-1:0] sb_evict_agree;
@@ -187,13 +188,6 @@ module zsc_top
   logic cfg_valid;
   logic [9:0] cfg_addr;
   logic [31:0] cfg_data;
-  logic [PARTITIONS-1:0][CFG_W-1:0] cfg_stage;
-  logic [BANKS-1:0] bank_cfg_valid;
-  logic [BANKS-1:0][9:0] bank_cfg_addr;
-  logic [BANKS-1:0][31:0] bank_cfg_data;
-  logic codec_cfg_valid;
-  logic [9:0] codec_cfg_addr;
-  logic [31:0] codec_cfg_data;
   logic [PARTITIONS-1:0] cfg_busy;
   logic [PARTITIONS-1:0] cfg_busy_q;
   logic [BANKS-1:0] evt_hit;
@@ -272,10 +266,8 @@ module zsc_top
       .rst_n(core_rst_n),
       .accept(accept[p]),
       .accept_tag(quad_tag[TAG_W*p +: TAG_W]),
-      .accept_state(quad_state[2*p +: 2]),
       .window_count(window_count[p]),
       .window_tail(window_tail[p]),
-      .slot_busy(pipe_slot_busy[p]),
       .arrive_valid(arrive_valid[p]),
       .arrive_entry(arrive_entry),
       .arrive_mask(res_mask),
@@ -289,6 +281,14 @@ module zsc_top
   assign quad_ready = ready & {PIPES{core_rst_n}};
   assign result_valid = pipe_result_valid & {PIPES{core_rst_n}};
 
+  // The tag carries the quad's return window entry, which picks the result's place on the way
+  // back, and its draw-state slot, which the slot counts need when the result leaves the bank.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      xq_tag[b] = TAG_W'({xq_state[b], xq_entry[b]});
+    end
+  end
+
   // results by pipe
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
@@ -298,16 +298,26 @@ module zsc_top
     end
     for (int b = 0; b < BANKS; b++) begin
       arrive_entry[b] = res_tag[b][ENTRY_W-1:0];
+      result_state[b] = res_tag[b][ENTRY_W +: 2];
     end
   end
 
   // draw-state hold, one register each way between the register file and the hub
   always_comb begin
-    slot_busy = 4'b0000;
     for (int p = 0; p < PIPES; p++) begin
-      slot_busy = slot_busy | pipe_slot_busy[p];
+      accept_state[p] = quad_state[2*p +: 2];
     end
   end
+
+  zsc_slot_usage u_slot_usage (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .accept(accept),
+    .accept_state(accept_state),
+    .result_valid(res_valid),
+    .result_state(result_state),
+    .slot_busy(slot_busy)
+  );
 
   zsc_stage #(
     .WIDTH(4)
@@ -351,7 +361,7 @@ module zsc_top
     .xq_sref(xq_sref),
     .xq_state(xq_state),
     .xq_face(xq_face),
-    .xq_tag(xq_tag),
+    .xq_entry(xq_entry),
     .xq_pipe(xq_pipe),
     .xq_credit(xq_credit)
   );
@@ -362,7 +372,6 @@ module zsc_top
     .rst_n(core_rst_n),
     .park_valid(sb_park_valid),
     .park_entry(sb_park_entry),
-    .park_tile(sb_park_tile),
     .park_dslot(sb_park_dslot),
     .park_sslot(sb_park_sslot),
     .park_stencil_en(sb_park_stencil_en),
@@ -374,7 +383,8 @@ module zsc_top
     .release_valid(sb_release_valid),
     .release_entry(sb_release_entry),
     .evict_valid(sb_evict_valid),
-    .evict_tile(sb_evict_tile),
+    .evict_plane(sb_evict_plane),
+    .evict_slot(sb_evict_slot),
     .evict_other_busy(sb_evict_other_busy),
     .evict_reply_valid(sb_evict_reply_valid),
     .evict_agree(sb_evict_agree),
@@ -487,7 +497,7 @@ module zsc_top
     .access_idle(access_idle)
   );
 
-  // register file
+  // register file, whose cfg_ output register feeds every partition
   zsc_regfile u_regfile (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -510,25 +520,6 @@ module zsc_top
     .evt_wait_full(evt_wait_full_q),
     .stencil_wait(stencil_wait)
   );
-
-  // configuration bus, one register for each partition
-  for (genvar i = 0; i < PARTITIONS; i++) begin : g_cfg
-    zsc_stage #(
-      .WIDTH(CFG_W)
-    ) u_cfg_stage (
-      .clk(clk),
-      .rst_n(core_rst_n),
-      .d({cfg_valid, cfg_addr, cfg_data}),
-      .q(cfg_stage[i])
-    );
-  end
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      {bank_cfg_valid[b], bank_cfg_addr[b], bank_cfg_data[b]} = cfg_stage[b];
-    end
-    {codec_cfg_valid, codec_cfg_addr, codec_cfg_data} = cfg_stage[BANKS];
-  end
 
   zsc_stage #(
     .WIDTH(PARTITIONS)
@@ -616,9 +607,9 @@ module zsc_top
     .sb_evict_reply_valid(sb_evict_reply_valid[0]),
     .sb_evict_agree(sb_evict_agree[0]),
 
-    .cfg_valid(bank_cfg_valid[0]),
-    .cfg_addr(bank_cfg_addr[0]),
-    .cfg_data(bank_cfg_data[0]),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
     .cfg_busy(cfg_busy[0]),
 
     .evt_hit(evt_hit[0]),
@@ -692,9 +683,9 @@ module zsc_top
     .sb_evict_reply_valid(sb_evict_reply_valid[1]),
     .sb_evict_agree(sb_evict_agree[1]),
 
-    .cfg_valid(bank_cfg_valid[1]),
-    .cfg_addr(bank_cfg_addr[1]),
-    .cfg_data(bank_cfg_data[1]),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
     .cfg_busy(cfg_busy[1]),
 
     .evt_hit(evt_hit[1]),
@@ -768,9 +759,9 @@ module zsc_top
     .sb_evict_reply_valid(sb_evict_reply_valid[2]),
     .sb_evict_agree(sb_evict_agree[2]),
 
-    .cfg_valid(bank_cfg_valid[2]),
-    .cfg_addr(bank_cfg_addr[2]),
-    .cfg_data(bank_cfg_data[2]),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
     .cfg_busy(cfg_busy[2]),
 
     .evt_hit(evt_hit[2]),
@@ -844,9 +835,9 @@ module zsc_top
     .sb_evict_reply_valid(sb_evict_reply_valid[3]),
     .sb_evict_agree(sb_evict_agree[3]),
 
-    .cfg_valid(bank_cfg_valid[3]),
-    .cfg_addr(bank_cfg_addr[3]),
-    .cfg_data(bank_cfg_data[3]),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
     .cfg_busy(cfg_busy[3]),
 
     .evt_hit(evt_hit[3]),
@@ -883,9 +874,9 @@ module zsc_top
     .fill_beat(codec_fill_beat),
     .fill_data(codec_fill_data),
 
-    .cfg_valid(codec_cfg_valid),
-    .cfg_addr(codec_cfg_addr),
-    .cfg_data(codec_cfg_data),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
     .cfg_busy(cfg_busy[BANKS]),
 
     .l2_rreq_valid(l2_rreq_valid),

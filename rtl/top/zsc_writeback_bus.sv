@@ -25,7 +25,6 @@ module zsc_writeback_bus
   input  logic [1:0] codec_ack_bank
 );
 
-  localparam int SIDES = 2;
   localparam int CREDIT_W = $clog2(WB_TILE_BUFFERS + 1);
 
   logic [BANKS-1:0] req_q;
@@ -40,17 +39,20 @@ module zsc_writeback_bus
   logic [1:0] chosen;
   logic [1:0] candidate;
   logic grant;
-  logic side;
   logic last_beat;
 
-  // One register stage for each half of the die. Only the granted bank sends beats, so each
-  // half takes whichever of its two banks is valid.
-  logic [SIDES-1:0] valid_q;
-  logic [SIDES-1:0] odd_q;
-  logic [SIDES-1:0] plane_q;
-  logic [SIDES-1:0][BTILE_W-1:0] tile_q;
-  logic [SIDES-1:0][2:0] beat_q;
-  logic [SIDES-1:0][BEAT_W-1:0] data_q;
+  // bus register
+  logic valid_q;
+  logic [1:0] bank_q;
+  logic plane_q;
+  logic [BTILE_W-1:0] tile_q;
+  logic [2:0] beat_q;
+  logic [BEAT_W-1:0] data_q;
+  logic [1:0] sender;
+  logic sender_plane;
+  logic [BTILE_W-1:0] sender_tile;
+  logic [2:0] sender_beat;
+  logic [BEAT_W-1:0] sender_data;
 
   // grant one bank at a time while the codec has a free tile buffer
   always_comb begin
@@ -66,13 +68,27 @@ module zsc_writeback_bus
     grant = found & ~busy_q & ((credits_q != '0) | credit_in_q);
   end
 
+  // Only the granted bank sends beats, so the bus takes whichever bank is valid.
+  always_comb begin
+    sender = 2'd0;
+    for (int b = 1; b < BANKS; b++) begin
+      if (bank_valid[b]) begin
+        sender = 2'(b);
+      end
+    end
+    sender_plane = bank_plane[sender];
+    sender_tile = bank_tile[sender];
+    sender_beat = bank_beat[sender];
+    sender_data = bank_data[sender];
+  end
+
+  assign codec_valid = valid_q;
+  assign codec_plane = plane_q;
+  assign codec_tile = {tile_q, bank_q};
+  assign codec_beat = beat_q;
+  assign codec_data = data_q;
+
   // the bus frees after the last beat of the granted tile
-  assign side = valid_q[1];
-  assign codec_valid = valid_q[0] | valid_q[1];
-  assign codec_plane = plane_q[side];
-  assign codec_tile = {tile_q[side], side, odd_q[side]};
-  assign codec_beat = beat_q[side];
-  assign codec_data = data_q[side];
   assign last_beat = codec_valid & (codec_beat == (codec_plane == PLANE_STENCIL ? 3'(STENCIL_BEATS - 1) : 3'(DEPTH_BEATS - 1)));
 
   always_ff @(posedge clk) begin
@@ -84,7 +100,7 @@ module zsc_writeback_bus
       credits_q <= CREDIT_W'(WB_TILE_BUFFERS);
       busy_q <= 1'b0;
       next_q <= 2'd0;
-      valid_q <= '0;
+      valid_q <= 1'b0;
     end else begin
       req_q <= bank_req;
       credit_in_q <= codec_credit;
@@ -99,20 +115,16 @@ module zsc_writeback_bus
       end else if (last_beat) begin
         busy_q <= 1'b0;
       end
-      for (int s = 0; s < SIDES; s++) begin
-        valid_q[s] <= bank_valid[2 * s] | bank_valid[2 * s + 1];
-      end
+      valid_q <= |bank_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SIDES; s++) begin
-      odd_q[s] <= bank_valid[2 * s + 1];
-      plane_q[s] <= bank_valid[2 * s + 1] ? bank_plane[2 * s + 1] : bank_plane[2 * s];
-      tile_q[s] <= bank_valid[2 * s + 1] ? bank_tile[2 * s + 1] : bank_tile[2 * s];
-      beat_q[s] <= bank_valid[2 * s + 1] ? bank_beat[2 * s + 1] : bank_beat[2 * s];
-      data_q[s] <= bank_valid[2 * s + 1] ? bank_data[2 * s + 1] : bank_data[2 * s];
-    end
+    bank_q <= sender;
+    plane_q <= sender_plane;
+    tile_q <= sender_tile;
+    beat_q <= sender_beat;
+    data_q <= sender_data;
   end
 
   assign bank_grant = grant_q;
