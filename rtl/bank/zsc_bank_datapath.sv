@@ -79,7 +79,12 @@ module zsc_bank_datapath
 
   // stage C
   logic c_valid;
-  quad_body_t c_quad;
+  logic [3:0] c_pos;
+  logic [3:0] c_mask;
+  logic [DEPTH_W-1:0] c_depth;
+  logic [7:0] c_sref;
+  logic [TAG_W-1:0] c_tag;
+  logic [1:0] c_pipe;
   logic [SLOT_W-1:0] c_dslot;
   logic [SLOT_W-1:0] c_sslot;
   logic c_stencil;
@@ -89,8 +94,12 @@ module zsc_bank_datapath
   logic c_stencil_bypass;
   logic [DEPTH_WORD_W-1:0] c_depth_word;
   logic [STENCIL_WORD_W-1:0] c_stencil_word;
+  logic [2:0] c_depth_func;
+  logic c_depth_enable;
+  face_t c_face;
 
-  // stage W
+  // stage W; w_valid serves the bypass and the writes, res_valid only the pin
+  logic w_valid;
   logic [SLOT_W-1:0] w_dslot;
   logic [SLOT_W-1:0] w_sslot;
   logic [3:0] w_pos;
@@ -129,10 +138,10 @@ module zsc_bank_datapath
       c_stencil <= d_stencil;
       c_depth_write <= d_depth_write;
       c_stencil_write <= d_stencil_write;
-      c_depth_bypass <= d_valid && c_valid && c_dslot == d_dslot && c_quad.pos == d_quad.pos;
+      c_depth_bypass <= d_valid && c_valid && c_dslot == d_dslot && c_pos == d_quad.pos;
       c_stencil_bypass <= d_valid && d_stencil && c_valid && c_stencil && c_sslot == d_sslot
-                          && c_quad.pos[3] == d_quad.pos[3] && c_quad.pos[2] == d_quad.pos[2]
-                          && c_quad.pos[0] == d_quad.pos[0];
+                          && c_pos[3] == d_quad.pos[3] && c_pos[2] == d_quad.pos[2]
+                          && c_pos[0] == d_quad.pos[0];
     end
   end
 
@@ -143,7 +152,12 @@ module zsc_bank_datapath
     d_quad <= r_quad;
     d_dslot <= r_dslot;
     d_sslot <= r_sslot;
-    c_quad <= d_quad;
+    c_pos <= d_quad.pos;
+    c_mask <= d_quad.mask;
+    c_depth <= d_quad.depth;
+    c_sref <= d_quad.sref;
+    c_tag <= d_quad.tag;
+    c_pipe <= d_quad.pipe;
     c_dslot <= d_dslot;
     c_sslot <= d_sslot;
   end
@@ -166,8 +180,8 @@ module zsc_bank_datapath
   assign d_parity = d_quad.pos[0];
   assign depth_lookup_addr = {d_dslot, d_quad.pos[3], d_quad.pos[1], d_quad.pos[2]};
   assign stencil_lookup_addr = {d_sslot, d_quad.pos[3], d_quad.pos[2]};
-  assign d_depth_from_w = res_valid && w_dslot == d_dslot && w_pos == d_quad.pos;
-  assign d_stencil_from_w = res_valid && w_stencil && d_stencil && w_sslot == d_sslot
+  assign d_depth_from_w = w_valid && w_dslot == d_dslot && w_pos == d_quad.pos;
+  assign d_stencil_from_w = w_valid && w_stencil && d_stencil && w_sslot == d_sslot
                             && w_pos[3] == d_quad.pos[3] && w_pos[2] == d_quad.pos[2]
                             && w_pos[0] == d_quad.pos[0];
 
@@ -188,15 +202,16 @@ module zsc_bank_datapath
     end
   end
 
+  // draw state for C, chosen by slot and face a cycle early
   always_ff @(posedge clk) begin
     c_depth_word <= d_depth_word;
     c_stencil_word <= d_stencil_word;
+    c_depth_func <= draw[d_quad.state].depth_func;
+    c_depth_enable <= draw[d_quad.state].depth_write;
+    c_face <= d_quad.face ? draw[d_quad.state].back : draw[d_quad.state].front;
   end
 
   // stage C: depth and stencil update with the bypass from W
-  logic [2:0] c_depth_func;
-  logic c_depth_enable;
-  face_t c_face;
   logic [DEPTH_WORD_W-1:0] c_depth_in;
   logic [STENCIL_WORD_W-1:0] c_stencil_in;
   logic [31:0] c_stencil_half;
@@ -207,16 +222,13 @@ module zsc_bank_datapath
   logic [DEPTH_WORD_W-1:0] c_depth_out;
   logic [STENCIL_WORD_W-1:0] c_stencil_out;
 
-  assign c_depth_func = draw[c_quad.state].depth_func;
-  assign c_depth_enable = draw[c_quad.state].depth_write;
-  assign c_face = c_quad.face ? draw[c_quad.state].back : draw[c_quad.state].front;
   assign c_depth_in = c_depth_bypass ? w_depth_word : c_depth_word;
   assign c_stencil_in = c_stencil_bypass ? w_stencil_word : c_stencil_word;
-  assign c_stencil_half = c_quad.pos[1] ? c_stencil_in[63:32] : c_stencil_in[31:0];
+  assign c_stencil_half = c_pos[1] ? c_stencil_in[63:32] : c_stencil_in[31:0];
 
   zsc_bank_depth_test u_depth_test (
     .func(c_depth_func),
-    .depth(c_quad.depth),
+    .depth(c_depth),
     .stored(c_depth_in),
     .pass(c_depth_pass)
   );
@@ -224,27 +236,27 @@ module zsc_bank_datapath
   zsc_bank_stencil_unit u_stencil_unit (
     .enable(c_stencil),
     .face(c_face),
-    .sref(c_quad.sref),
-    .mask(c_quad.mask),
+    .sref(c_sref),
+    .mask(c_mask),
     .depth_pass(c_depth_pass),
     .stored(c_stencil_half),
     .stencil_pass(c_stencil_pass),
     .updated(c_stencil_updated)
   );
 
-  assign c_pass = c_quad.mask & c_stencil_pass & c_depth_pass;
+  assign c_pass = c_mask & c_stencil_pass & c_depth_pass;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       if (c_pass[i] && c_depth_enable) begin
-        c_depth_out[32*i +: 32] = c_quad.depth[32*i +: 32];
+        c_depth_out[32*i +: 32] = c_depth[32*i +: 32];
       end else begin
         c_depth_out[32*i +: 32] = c_depth_in[32*i +: 32];
       end
     end
   end
 
-  assign c_stencil_out = c_quad.pos[1] ? {c_stencil_updated, c_stencil_in[31:0]}
+  assign c_stencil_out = c_pos[1] ? {c_stencil_updated, c_stencil_in[31:0]}
                                        : {c_stencil_in[63:32], c_stencil_updated};
 
   // stage W: result pins and sram writes
@@ -256,21 +268,22 @@ module zsc_bank_datapath
       w_stencil <= 1'b0;
       w_depth_we <= 1'b0;
       w_stencil_we <= 1'b0;
-      res_valid <= 1'b0;
+      w_valid <= 1'b0;
       res_pipe <= '0;
       res_tag <= '0;
       res_mask <= '0;
     end else begin
+      w_valid <= c_valid;
       res_valid <= c_valid;
       if (c_valid) begin
         w_dslot <= c_dslot;
         w_sslot <= c_sslot;
-        w_pos <= c_quad.pos;
+        w_pos <= c_pos;
         w_stencil <= c_stencil;
         w_depth_we <= c_depth_write && (|c_pass);
         w_stencil_we <= c_stencil_write;
-        res_pipe <= c_quad.pipe;
-        res_tag <= c_quad.tag;
+        res_pipe <= c_pipe;
+        res_tag <= c_tag;
         res_mask <= c_pass;
       end
     end
@@ -283,17 +296,17 @@ module zsc_bank_datapath
     end
   end
 
-  assign depth_write[0] = res_valid && w_depth_we && !w_pos[0];
-  assign depth_write[1] = res_valid && w_depth_we && w_pos[0];
+  assign depth_write[0] = w_valid && w_depth_we && !w_pos[0];
+  assign depth_write[1] = w_valid && w_depth_we && w_pos[0];
   assign depth_write_addr = {w_dslot, w_pos[3], w_pos[1], w_pos[2]};
   assign depth_write_data = w_depth_word;
-  assign stencil_write[0] = res_valid && w_stencil_we && !w_pos[0];
-  assign stencil_write[1] = res_valid && w_stencil_we && w_pos[0];
+  assign stencil_write[0] = w_valid && w_stencil_we && !w_pos[0];
+  assign stencil_write[1] = w_valid && w_stencil_we && w_pos[0];
   assign stencil_write_addr = {w_sslot, w_pos[3], w_pos[2]};
   assign stencil_write_data = w_stencil_word;
-  assign depth_dirty = res_valid && w_depth_we;
+  assign depth_dirty = w_valid && w_depth_we;
   assign depth_dirty_slot = w_dslot;
-  assign stencil_dirty = res_valid && w_stencil_we;
+  assign stencil_dirty = w_valid && w_stencil_we;
   assign stencil_dirty_slot = w_sslot;
 
   // writes that R, D and C may still make
@@ -301,10 +314,10 @@ module zsc_bank_datapath
     for (int p = 0; p < 2; p++) begin
       depth_inflight[p] = 2'(r_valid && r_depth_write && r_quad.pos[0] == p[0])
                           + 2'(d_valid && d_depth_write && d_quad.pos[0] == p[0])
-                          + 2'(c_valid && c_depth_write && c_quad.pos[0] == p[0]);
+                          + 2'(c_valid && c_depth_write && c_pos[0] == p[0]);
       stencil_inflight[p] = 2'(r_valid && r_stencil_write && r_quad.pos[0] == p[0])
                             + 2'(d_valid && d_stencil_write && d_quad.pos[0] == p[0])
-                            + 2'(c_valid && c_stencil_write && c_quad.pos[0] == p[0]);
+                            + 2'(c_valid && c_stencil_write && c_pos[0] == p[0]);
     end
   end
 
@@ -324,7 +337,7 @@ module zsc_bank_datapath
       depth_lock = depth_lock | slot_onehot(c_dslot);
       stencil_lock = stencil_lock | slot_onehot(c_sslot);
     end
-    if (res_valid) begin
+    if (w_valid) begin
       depth_lock = depth_lock | slot_onehot(w_dslot);
       stencil_lock = stencil_lock | slot_onehot(w_sslot);
     end

@@ -33,13 +33,17 @@ module zsc_bank_fill_request
   localparam int CREDIT_W = $clog2(FRQ_BANK_CREDITS + 1);
 
   logic [1:0][SLOTS-1:0] wanted;
+  logic [1:0][SLOTS-1:0] wanted_last;
+  logic sent_last;
   logic prefer;
   logic pick_plane;
   logic pick_any;
-  logic [SLOTS-1:0] pick_onehot;
+  logic [1:0][SLOTS-1:0] lowest;
+  logic [1:0][SLOT_W-1:0] lowest_slot;
   logic [SLOT_W-1:0] pick_slot;
 
   logic candidate_valid;
+  logic candidate_loaded;
   logic candidate_plane;
   logic [SLOT_W-1:0] candidate_slot;
   logic [BTILE_W-1:0] candidate_tile;
@@ -49,46 +53,56 @@ module zsc_bank_fill_request
   logic [CREDIT_W-1:0] credits;
   logic [1:0][SLOT_W:0] outstanding;
 
-  // allocated slots whose fill has not been asked for
+  // allocated slots whose fill has not been asked for, as of the last cycle;
+  // no pick follows a send directly, since the register still shows that slot
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       wanted[p] = valid[p] & ~present[p] & ~requested[p];
+      lowest[p] = wanted_last[p] & (~wanted_last[p] + SLOTS'(1));
+      lowest_slot[p] = slot_encode(lowest[p]);
     end
   end
 
-  assign pick_any = (|wanted[0]) || (|wanted[1]);
-  assign pick_plane = (|wanted[prefer]) ? prefer : !prefer;
-  assign pick_onehot = wanted[pick_plane] & (~wanted[pick_plane] + SLOTS'(1));
-  assign pick_slot = slot_encode(pick_onehot);
+  assign pick_any = ((|wanted_last[0]) || (|wanted_last[1])) && !sent_last;
+  assign pick_plane = (|wanted_last[prefer]) ? prefer : !prefer;
+  assign pick_slot = lowest_slot[pick_plane];
 
-  // a candidate that its plane's writeback blocks is dropped and the other
-  // plane gets the next turn
+  // the tile is read a cycle after the pick; a candidate that its plane's
+  // writeback blocks is dropped and the other plane gets the next turn
   assign query_plane = candidate_plane;
   assign query_tile = candidate_tile;
-  assign candidate_blocked = block_fill[candidate_plane] || query_pending;
-  assign send = candidate_valid && !candidate_blocked && credits != '0;
+  assign candidate_blocked = candidate_loaded && (block_fill[candidate_plane] || query_pending);
+  assign send = candidate_loaded && !candidate_blocked && credits != '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       candidate_valid <= 1'b0;
+      candidate_loaded <= 1'b0;
       candidate_plane <= 1'b0;
       candidate_slot <= '0;
       prefer <= 1'b0;
+      wanted_last <= '0;
+      sent_last <= 1'b0;
     end else begin
+      wanted_last <= wanted;
+      sent_last <= send;
       if (!candidate_valid) begin
         candidate_valid <= pick_any;
         candidate_plane <= pick_plane;
         candidate_slot <= pick_slot;
+      end else if (!candidate_loaded) begin
+        candidate_loaded <= 1'b1;
       end else if (send || candidate_blocked) begin
         candidate_valid <= 1'b0;
+        candidate_loaded <= 1'b0;
         prefer <= !candidate_plane;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!candidate_valid) begin
-      candidate_tile <= tags[pick_plane][pick_slot];
+    if (candidate_valid && !candidate_loaded) begin
+      candidate_tile <= tags[candidate_plane][candidate_slot];
     end
   end
 

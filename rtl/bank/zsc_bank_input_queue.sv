@@ -18,11 +18,15 @@ module zsc_bank_input_queue
   quad_t [XQ_CREDITS-1:0] shifted;
   logic [XQ_CREDITS-1:0] valid;
   logic [XQ_CREDITS-1:0] kept;
+  logic [XQ_CREDITS-1:0] next_free;
   logic [XQ_CREDITS-1:0] write_here;
 
-  // entry 0 is stage I; new quads land in the first free entry after the pop
+  // entry 0 is stage I; new quads land in the first free entry after the pop.
+  // The free entry takes the pins in every cycle, so that xq_valid, which
+  // arrives late, enables only the valid bit.
   assign kept = pop ? (valid >> 1) : valid;
-  assign write_here = {XQ_CREDITS{push}} & ~kept & {kept[XQ_CREDITS-2:0], 1'b1};
+  assign next_free = ~kept & {kept[XQ_CREDITS-2:0], 1'b1};
+  assign write_here = {XQ_CREDITS{push}} & next_free;
   assign shifted = {entry[XQ_CREDITS-1], entry[XQ_CREDITS-1:1]};
 
   always_ff @(posedge clk) begin
@@ -37,7 +41,7 @@ module zsc_bank_input_queue
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < XQ_CREDITS; i++) begin
-      if (write_here[i]) begin
+      if (next_free[i]) begin
         entry[i] <= push_quad;
       end else if (pop) begin
         entry[i] <= shifted[i];

@@ -81,6 +81,24 @@ package zsc_bank_pkg;
     return slot;
   endfunction
 
+  // set bits counted up to 3, as a balanced tree
+  function automatic logic [1:0] slots_count3(input logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0][1:0] count;
+    logic [2:0] sum;
+    int width;
+    for (int i = 0; i < SLOTS; i++) begin
+      count[i] = {1'b0, bits[i]};
+    end
+    for (int level = 1; level <= SLOT_W; level++) begin
+      width = SLOTS >> level;
+      for (int i = 0; i < width; i++) begin
+        sum = {1'b0, count[2*i]} + {1'b0, count[2*i+1]};
+        count[i] = sum[2] ? 2'd3 : sum[1:0];
+      end
+    end
+    return count[0];
+  endfunction
+
   // {at least two, at least one} set bits, as a balanced tree
   function automatic logic [1:0] slots_at_least(input logic [SLOTS-1:0] bits);
     logic [SLOTS-1:0] any_set;

@@ -55,12 +55,11 @@ module zsc_bank_tag_array
   logic [SLOTS-1:0] dirty_onehot;
   logic [SLOTS-1:0] ref_clear_onehot;
   logic [SLOTS-1:0] drop_onehot;
-  logic [SLOT_W:0] empty_count;
 
-  // tag compare
+  // tag compare; a slot whose eviction starts this cycle matches no more
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      lookup_match[s] = valid[s] && tags[s] == lookup_tile;
+      lookup_match[s] = valid[s] && !(drop && drop_onehot[s]) && tags[s] == lookup_tile;
       probe_match[s] = valid[s] && tags[s] == probe_tile;
     end
   end
@@ -75,12 +74,6 @@ module zsc_bank_tag_array
   assign alloc_slot = slot_encode(alloc_onehot);
   assign {empty_ge2, empty_ge1} = slots_at_least(empty);
 
-  always_comb begin
-    empty_count = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      empty_count = empty_count + (SLOT_W + 1)'(empty[s]);
-    end
-  end
 
   assign request_onehot = slot_onehot(request_slot);
   assign fill_onehot = slot_onehot(fill_slot);
@@ -100,7 +93,7 @@ module zsc_bank_tag_array
       drop_marked <= '0;
       need_evict <= 1'b0;
     end else begin
-      need_evict <= empty_count < (SLOT_W + 1)'(EVICT_TARGET);
+      need_evict <= slots_count3(~valid) < 2'(EVICT_TARGET);
       for (int s = 0; s < SLOTS; s++) begin
         if (alloc && alloc_onehot[s]) begin
           valid[s] <= 1'b1;

@@ -50,7 +50,8 @@ module zsc_bank_victim
   typedef enum logic [1:0] {
     SCAN,
     PROBE,
-    WAIT
+    WAIT,
+    DROP
   } state_t;
 
   state_t state;
@@ -69,7 +70,10 @@ module zsc_bank_victim
   logic [SLOT_W-1:0] ask_slot;
   logic [BTILE_W-1:0] ask_tile;
   logic cancelled;
+  logic writes_back;
+  logic [SLOTS-1:0] other_state;
   logic ask_matched;
+  logic ask_locked;
   logic other_plane;
   logic other_busy;
   logic go;
@@ -100,18 +104,19 @@ module zsc_bank_victim
   // other plane of the victim's tile is filling or locked
   assign probe_tile = ask_tile;
   assign other_plane = !ask_plane;
-  assign other_busy = |(probe_match[other_plane]
-                        & ((valid[other_plane] & ~present[other_plane]) | lock[other_plane]));
+  assign other_busy = |(probe_match[other_plane] & other_state);
 
-  // a lookup that matches the victim before the reply cancels the eviction
+  // a lookup that matches the victim before the reply cancels the eviction;
+  // an agreed eviction starts in the next cycle, in which the slot is hidden
+  // from lookups and leaves the tag array
   assign ask_matched = lookup_match[ask_plane][ask_slot];
-  assign go = state == WAIT && reply_valid && reply_agree && !cancelled && !ask_matched
-              && !lock[ask_plane][ask_slot];
+  assign ask_locked = lock[ask_plane][ask_slot];
+  assign go = reply_valid && reply_agree && !cancelled && !ask_matched && !ask_locked;
 
-  assign drop[PLANE_DEPTH] = go && ask_plane == PLANE_DEPTH;
-  assign drop[PLANE_STENCIL] = go && ask_plane == PLANE_STENCIL;
+  assign drop[PLANE_DEPTH] = state == DROP && ask_plane == PLANE_DEPTH;
+  assign drop[PLANE_STENCIL] = state == DROP && ask_plane == PLANE_STENCIL;
   assign drop_slot = ask_slot;
-  assign start = go && dirty[ask_plane][ask_slot] && !drop_marked[ask_plane][ask_slot];
+  assign start = state == DROP && writes_back;
   assign start_plane = ask_plane;
   assign start_slot = ask_slot;
   assign start_tile = ask_tile;
@@ -126,6 +131,8 @@ module zsc_bank_victim
       ask_slot <= '0;
       ask_tile <= '0;
       cancelled <= 1'b0;
+      writes_back <= 1'b0;
+      other_state <= '0;
       sb_evict_valid <= 1'b0;
       sb_evict_plane <= 1'b0;
       sb_evict_slot <= '0;
@@ -147,22 +154,27 @@ module zsc_bank_victim
             ask_slot <= candidate;
             ask_tile <= tags[scan_plane][candidate];
             cancelled <= 1'b0;
+            other_state <= (valid[!scan_plane] & ~present[!scan_plane]) | lock[!scan_plane];
           end
         end
         PROBE: begin
           state <= WAIT;
-          cancelled <= cancelled || ask_matched;
+          cancelled <= cancelled || ask_matched || ask_locked;
           sb_evict_valid <= 1'b1;
           sb_evict_plane <= ask_plane;
           sb_evict_slot <= ask_slot;
           sb_evict_tile <= ask_tile;
           sb_evict_other_busy <= other_busy;
         end
-        default: begin
-          cancelled <= cancelled || ask_matched;
+        WAIT: begin
+          cancelled <= cancelled || ask_matched || ask_locked;
+          writes_back <= dirty[ask_plane][ask_slot] && !drop_marked[ask_plane][ask_slot];
           if (reply_valid) begin
-            state <= SCAN;
+            state <= go ? DROP : SCAN;
           end
+        end
+        default: begin
+          state <= SCAN;
         end
       endcase
     end
