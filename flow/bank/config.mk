@@ -20,7 +20,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bank/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1 1
-export PDN_TCL = $(FLOW_DIR)/bank/pdn.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 export MAX_ROUTING_LAYER = M5
 
 # placement

@@ -17,5 +17,11 @@ add_pdn_connect -grid core -layers {M3 M4}
 add_pdn_connect -grid core -layers {M4 M5}
 
 # srams: the M5 straps cross each memory and drop onto its M4 supply pins
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend memories [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $memories] -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
