@@ -65,7 +65,7 @@ $(eval $(call pnr_stage,$(1),1_synth,$(call pnr_results,$(1))/1_2_yosys.v $(call
 $(eval $(call pnr_stage,$(1),2_1_floorplan,$(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc,$(CURDIR)/flow/scripts/scan_swap.tcl,do-2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),2_2_floorplan_macro,$(call pnr_results,$(1))/2_1_floorplan.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/macros.tcl)))
 $(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_floorplan_macro.odb $(call pnr_results,$(1))/2_1_floorplan.sdc))
-$(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(CURDIR)/flow/$(1)/pdn.tcl,do-2_floorplan))
+$(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pdn.tcl $(CURDIR)/flow/scripts/pdn_*.tcl),do-2_floorplan))
 $(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl))
 $(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
 $(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc))
@@ -94,9 +94,9 @@ place-$(1): $(call pnr_dir,$(1))/place_report.txt
 
 check-floorplan-$(1): $(call pnr_results,$(1))/3_5_place_dp.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=floorplan
+		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=floorplan; floorplan=$$$$?; \
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_place \
-		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=place
+		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=place && exit $$$$floorplan
 endef
 
 $(foreach level,bank codec top,$(eval $(call pnr_level,$(level))))
