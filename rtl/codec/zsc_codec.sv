@@ -107,7 +107,6 @@ module zsc_codec
   logic lookup_valid;
   logic lookup_plane;
   logic [TILE_W-1:0] lookup_tile;
-  logic lookup_accept;
   logic lookup_done;
   logic [1:0] lookup_state;
   logic [TRACKERS-1:0] tracker_busy;
@@ -301,7 +300,6 @@ module zsc_codec
     .lookup_valid(lookup_valid),
     .lookup_plane(lookup_plane),
     .lookup_tile(lookup_tile),
-    .lookup_accept(lookup_accept),
     .lookup_done(lookup_done),
     .lookup_state(lookup_state),
     .read_valid(fill_read_valid),
@@ -335,7 +333,6 @@ module zsc_codec
     .lookup_valid(lookup_valid),
     .lookup_plane(lookup_plane),
     .lookup_tile(lookup_tile),
-    .lookup_accept(lookup_accept),
     .lookup_done(lookup_done),
     .lookup_state(lookup_state),
     .update_request(update_request),

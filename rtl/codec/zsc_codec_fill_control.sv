@@ -26,7 +26,6 @@ module zsc_codec_fill_control
   output logic lookup_valid,
   output logic lookup_plane,
   output logic [TILE_W-1:0] lookup_tile,
-  input  logic lookup_accept,
   input  logic lookup_done,
   input  logic [1:0] lookup_state,
 
@@ -68,7 +67,6 @@ module zsc_codec_fill_control
   logic [2:0] requested_q [CONTEXTS];
   logic [3:0] arrived_q [CONTEXTS];
 
-  logic lookup_busy_q;
   logic [CONTEXT_W-1:0] lookup_context_q;
   logic plane_turn_q;
 
@@ -113,7 +111,7 @@ module zsc_codec_fill_control
 
   // start a lookup
   assign eligible = head_valid & ~blocked;
-  assign start = !lookup_busy_q && free_valid && eligible != 2'b00;
+  assign start = !lookup_valid && free_valid && eligible != 2'b00;
   assign start_plane = eligible == 2'b11 ? plane_turn_q : eligible[1];
   assign pop[0] = start && !start_plane;
   assign pop[1] = start && start_plane;
@@ -169,26 +167,19 @@ module zsc_codec_fill_control
   assign expand_slot = slot_q[expand_context];
   assign expand_format = format_q[expand_context];
 
-  // lookup request
+  // the lookup stays requested until done, because the engine may retry it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup_valid <= 1'b0;
-      lookup_busy_q <= 1'b0;
       lookup_context_q <= '0;
       plane_turn_q <= 1'b0;
     end else begin
       if (start) begin
         lookup_valid <= 1'b1;
-        lookup_busy_q <= 1'b1;
         lookup_context_q <= free_index;
         plane_turn_q <= !start_plane;
-      end else begin
-        if (lookup_accept) begin
-          lookup_valid <= 1'b0;
-        end
-        if (lookup_done) begin
-          lookup_busy_q <= 1'b0;
-        end
+      end else if (lookup_done) begin
+        lookup_valid <= 1'b0;
       end
     end
   end

@@ -38,7 +38,7 @@ module zsc_codec_l2_write
   output logic victim_ack,
   output logic meta_idle,
 
-  // read address against unacknowledged writes
+  // read address against unacknowledged and waiting writes
   input  logic [25:0] check_addr,
   output logic check_blocked,
 
@@ -174,8 +174,9 @@ module zsc_codec_l2_write
     end
   end
 
+  // a tile-state line that waits for the write port counts as written
   always_comb begin
-    check_blocked = 1'b0;
+    check_blocked = meta_write_valid && meta_write_addr == check_addr;
     for (int k = 0; k < ACK_DEPTH; k++) begin
       if (ack_valid_q[k] && ack_addr_q[k] == check_addr) begin
         check_blocked = 1'b1;

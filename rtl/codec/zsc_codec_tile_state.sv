@@ -20,7 +20,6 @@ module zsc_codec_tile_state
   input  logic lookup_valid,
   input  logic lookup_plane,
   input  logic [TILE_W-1:0] lookup_tile,
-  output logic lookup_accept,
   output logic lookup_done,
   output logic [1:0] lookup_state,
 
@@ -123,7 +122,6 @@ module zsc_codec_tile_state
   end
 
   assign walk_done = state_q == ENGINE_IDLE && walk_request && !dirty_any;
-  assign lookup_accept = state_q == ENGINE_IDLE && !walk_request && !update_any && lookup_valid;
 
   // hit check
   assign cache_hit = valid_q[index_q] && line_tag_q == op_tag_q;
