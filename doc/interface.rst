@@ -41,7 +41,11 @@ at least four ``clk`` cycles, and a quad that is offered in the first cycle is
 accepted when ``quad_ready`` rises. Every cached tile, wait-queue entry,
 counter, configuration register and credit is cleared by ``rst_n``, and the
 block holds no L2 credit until the L2 slice returns them. The L2 slice shares
-``rst_n``, so both ends of the link restart their credits together.
+``rst_n``, so both ends of the link restart their credits together. The L2
+slice returns its first credits no earlier than the fourth ``clk`` cycle
+after ``rst_n`` rises, because the block's own synchronizers release it two
+to three cycles after the port. An AHB-Lite transfer that starts within four
+``hclk`` cycles after ``rst_n`` rises may still end with ERROR.
 
 While ``hreset_n`` alone is low, the core runs on and keeps its
 configuration. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. An access
@@ -149,15 +153,17 @@ Result ports
 Results have no ready. Exactly one result comes back for each accepted quad,
 on the pipe that sent it.
 
-Results of one pipe may come back out of order. The block keeps a return
-window of ``RETURN_WINDOW`` (16) quads a pipe: it accepts a quad only while
-fewer than 16 quads of that pipe, counted from the oldest one whose result
-has not returned, have been accepted. Pixel export's reorder buffer must
+Results of one pipe may come back out of order, one a cycle at most. The
+block keeps a return window of ``RETURN_WINDOW`` (16) quads a pipe: it
+accepts a quad only while fewer than 16 quads of that pipe, counted from the
+oldest one whose result has not returned, have been accepted. Each accepted
+quad holds one entry of its pipe's window, which also stores its result
+until the pipe's result port is free, so no result is ever lost. Pixel export's reorder buffer must
 therefore hold 16 results a pipe. A pipe must not reuse a tag while a quad
 with that tag is outstanding.
 
 Hit latency, from the edge that accepts a quad to the edge after which its
-``result_valid`` is high, is 9 cycles for a hit without contention. The
+``result_valid`` is high, is 8 cycles for a hit without contention. The
 specification's limit is 10.
 
 Pixel test
@@ -549,8 +555,8 @@ normally. A write to ``CONTROL`` while ``BUSY`` is 1 is held until the
 command in progress has finished.
 
 A write to a draw-state register of slot ``s`` is held, with
-``ahb_hreadyout`` low, until no accepted quad that uses slot ``s`` is
-outstanding. Quads that use slot ``s`` are not accepted meanwhile. The write
+``ahb_hreadyout`` low, until every accepted quad that uses slot ``s`` has
+been tested. Quads that use slot ``s`` are not accepted meanwhile. The write
 completes on AHB-Lite only once every copy of the register in the block has
 been updated. A quad is therefore always tested with the draw state that
 held when it was accepted. Writes to the other registers take effect for
@@ -617,9 +623,12 @@ Bank to return path (``res_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``res_valid`` with ``res_pipe``, ``res_tag`` and ``res_mask``. The return
-path never refuses a result: each pipe has a FIFO per bank, bypassed when
-empty, and its credit count drops ``quad_ready`` before any FIFO can
-overflow.
+path never refuses a result. The crossbar sends ``xq_tag`` as the quad's
+draw-state slot and its entry in the pipe's return window, and the bank
+returns it unchanged in ``res_tag``; the top keeps ``quad_tag`` in the
+window entry. Results of one pipe that arrive from several banks in one
+cycle wait in their window entries, so the window's 16 entries take the
+place of per-bank FIFOs and their credit counts.
 
 Fill requests (``frq_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,7 +715,11 @@ Configuration bus (``cfg_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cfg_valid`` with ``cfg_addr`` (the register's word address) and
-``cfg_data`` writes a register copy in every partition that keeps one. The
+``cfg_data`` writes a register copy in every partition that keeps one. A
+partition updates its copy, and raises ``cfg_busy`` at its pin for a
+command, within seven cycles of ``cfg_valid`` at its pin; the register file
+completes the AHB-Lite access eight cycles after the write and reads
+``cfg_busy`` no earlier than ten cycles after a command. The
 banks keep the draw-state slots and act on ``CONTROL``. The codec keeps the
 bases and clear values, and acts on the internal word address 0x3FF, which
 the register file sends once every bank has finished a command: bit 0

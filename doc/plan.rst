@@ -267,11 +267,13 @@ buses, the AHB-Lite slave, the register bridge and the register file.
 Each pipe's input buffer holds two quads, so ``quad_ready`` comes straight
 from a flop. The crossbar keeps a bank granted to one pipe until that pipe's
 quads leave the tile, so each bank sees whole Morton runs and its SRAM
-stream keeps alternating. The return path has one small FIFO per bank for
-each pipe, bypassed when empty, and drops a pipe's ``quad_ready`` before any
-FIFO can overflow. It also holds each pipe to a return window of 16 quads,
-so that hits passing a parked miss cannot overrun pixel export's reorder
-buffer.
+stream keeps alternating. The return path holds each pipe to a return
+window of 16 quads, so that hits passing a parked miss cannot overrun pixel
+export's reorder buffer. Each accepted quad owns one window entry, which
+keeps its tag and, once the bank has returned it, its result until the
+pipe's result port is free. Two results of one pipe that finish in
+different banks in one cycle therefore both wait in their entries, and the
+window takes the place of per-bank FIFOs and their credit count.
 
 Every register lives in the ``clk`` domain behind a four-phase request and
 acknowledge bridge. The ``hclk`` side's address and data registers are not
@@ -342,9 +344,11 @@ Main sizes and margins
      - Value
      - Derivation
    * - Hit latency
-     - 9 cycles
-     - input buffer, crossbar register, I, T, R, D, C, W, return register;
-       one cycle of the limit of 10 is kept for a wire stage found in layout
+     - 8 cycles
+     - input buffer, crossbar register, I, T, R, D, C, W and the return
+       register make nine stages, which take eight edges from acceptance to
+       ``result_valid``; two cycles of the limit of 10 are kept for wire
+       stages found in layout
    * - Bank input credits
      - 4
      - crossbar register, I pin register, credit pulse and its register in
