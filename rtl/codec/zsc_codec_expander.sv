@@ -64,8 +64,17 @@ module zsc_codec_expander
 
   build_t build;
   logic [2:0] build_beat;
-  build_t build_q;
   logic [2:0] build_beat_q;
+  logic load_raw_q;
+  logic load_clear_q;
+  logic load_anchor_q;
+  logic load_sum_q;
+  logic add_rows_q;
+  logic add_columns_q;
+  logic add_down_q;
+  logic add_across_q;
+  logic add_back_q;
+  logic beat_valid_q;
   logic build_plane_q;
   logic [1:0] build_bank_q;
   logic [SLOT_W-1:0] build_slot_q;
@@ -73,12 +82,12 @@ module zsc_codec_expander
   logic [31:0] slope_x_q;
   logic [31:0] slope_y_q;
   logic [31:0] slope_x3_q;
-  logic [31:0] delta_q;
+  logic [31:0] across_q;
+  logic [31:0] back_q;
 
   logic last_issue;
   logic accept;
   logic [31:0] addend [8];
-  logic carry;
   logic [BEAT_W-1:0] sum;
   logic [BEAT_W-1:0] beat_data;
 
@@ -175,16 +184,29 @@ module zsc_codec_expander
     end
   end
 
-  // build stage, one cycle behind the issue
+  // build stage, one cycle behind the issue, with its selects decoded ahead
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      build_q <= BUILD_NONE;
+      load_raw_q <= 1'b0;
+      load_clear_q <= 1'b0;
+      load_anchor_q <= 1'b0;
+      load_sum_q <= 1'b0;
+      beat_valid_q <= 1'b0;
     end else begin
-      build_q <= build;
+      load_raw_q <= build == BUILD_RAW;
+      load_clear_q <= build == BUILD_CLEAR;
+      load_anchor_q <= build == BUILD_ANCHOR;
+      load_sum_q <= build == BUILD_ROWS || build == BUILD_COLUMNS || build == BUILD_STEP;
+      beat_valid_q <= build == BUILD_RAW || build == BUILD_CLEAR || build == BUILD_COLUMNS || build == BUILD_STEP;
     end
   end
 
   always_ff @(posedge clk) begin
+    add_rows_q <= build == BUILD_ROWS;
+    add_columns_q <= build == BUILD_COLUMNS;
+    add_down_q <= build == BUILD_STEP && build_beat[0];
+    add_across_q <= build == BUILD_STEP && !build_beat[0] && build_beat != 3'd4;
+    add_back_q <= build == BUILD_STEP && build_beat == 3'd4;
     build_beat_q <= build_beat;
     build_plane_q <= plane_q;
     build_bank_q <= bank_q;
@@ -193,83 +215,69 @@ module zsc_codec_expander
 
   // single-plane words: word j is pixel (x0 + 2*j[2] + j[0], y0 + j[1]) of the beat.
   // the first beat is built from the anchor in two adds, and each later beat adds
-  // one step to every word: 2*Sy down two rows, and 4*Sx - 2*Sy or its negation
-  // between the two columns of four pixels
+  // one step to every word: 2*Sy down two rows, 4*Sx - 2*Sy across to the next
+  // four columns, and 2*Sy - 4*Sx back to the first four
   always_comb begin
-    carry = 1'b0;
     for (int j = 0; j < 8; j++) begin
       addend[j] = '0;
-      case (build_q)
-        BUILD_ROWS: begin
-          addend[j] = j[1] ? slope_y_q : '0;
-        end
-        BUILD_COLUMNS: begin
-          case ({j[2], j[0]})
-            2'd0: addend[j] = '0;
-            2'd1: addend[j] = slope_x_q;
-            2'd2: addend[j] = {slope_x_q[30:0], 1'b0};
-            default: addend[j] = slope_x3_q;
-          endcase
-        end
-        BUILD_STEP: begin
-          if (build_beat_q[0]) begin
-            addend[j] = {slope_y_q[30:0], 1'b0};
-          end else if (build_beat_q == 3'd4) begin
-            addend[j] = ~delta_q;
-          end else begin
-            addend[j] = delta_q;
-          end
-        end
-        default: ;
-      endcase
-    end
-    if (build_q == BUILD_STEP && build_beat_q == 3'd4) begin
-      carry = 1'b1;
-    end
-    for (int j = 0; j < 8; j++) begin
-      sum[32 * j +: 32] = fill_data[32 * j +: 32] + addend[j] + 32'(carry);
+      if (add_rows_q && j[1]) begin
+        addend[j] = slope_y_q;
+      end
+      if (add_columns_q) begin
+        case ({j[2], j[0]})
+          2'd0: addend[j] = '0;
+          2'd1: addend[j] = slope_x_q;
+          2'd2: addend[j] = {slope_x_q[30:0], 1'b0};
+          default: addend[j] = slope_x3_q;
+        endcase
+      end
+      if (add_down_q) begin
+        addend[j] = {slope_y_q[30:0], 1'b0};
+      end
+      if (add_across_q) begin
+        addend[j] = across_q;
+      end
+      if (add_back_q) begin
+        addend[j] = back_q;
+      end
+      sum[32 * j +: 32] = fill_data[32 * j +: 32] + addend[j];
     end
   end
 
   always_comb begin
-    case (build_q)
-      BUILD_RAW: begin
-        if (build_plane_q == PLANE_DEPTH) begin
-          beat_data = read_data;
-        end else begin
-          beat_data = {128'b0, build_beat_q[0] ? read_data[255:128] : read_data[127:0]};
-        end
+    beat_data = fill_data;
+    if (load_raw_q) begin
+      if (build_plane_q == PLANE_DEPTH) begin
+        beat_data = read_data;
+      end else begin
+        beat_data = {128'b0, build_beat_q[0] ? read_data[255:128] : read_data[127:0]};
       end
-      BUILD_CLEAR: begin
-        if (build_plane_q == PLANE_DEPTH) begin
-          beat_data = {8{depth_clear}};
-        end else begin
-          beat_data = {128'b0, {16{stencil_clear}}};
-        end
+    end
+    if (load_clear_q) begin
+      if (build_plane_q == PLANE_DEPTH) begin
+        beat_data = {8{depth_clear}};
+      end else begin
+        beat_data = {128'b0, {16{stencil_clear}}};
       end
-      BUILD_ANCHOR: begin
-        beat_data = {8{read_data[31:0]}};
-      end
-      BUILD_ROWS,
-      BUILD_COLUMNS,
-      BUILD_STEP: begin
-        beat_data = sum;
-      end
-      default: begin
-        beat_data = fill_data;
-      end
-    endcase
+    end
+    if (load_anchor_q) begin
+      beat_data = {8{read_data[31:0]}};
+    end
+    if (load_sum_q) begin
+      beat_data = sum;
+    end
   end
 
   always_ff @(posedge clk) begin
     fill_data <= beat_data;
-    if (build_q == BUILD_ANCHOR) begin
+    if (load_anchor_q) begin
       slope_x_q <= read_data[63:32];
       slope_y_q <= read_data[95:64];
     end
-    if (build_q == BUILD_ROWS) begin
+    if (add_rows_q) begin
       slope_x3_q <= slope_x_q + {slope_x_q[30:0], 1'b0};
-      delta_q <= {slope_x_q[29:0], 2'b00} - {slope_y_q[30:0], 1'b0};
+      across_q <= {slope_x_q[29:0], 2'b00} - {slope_y_q[30:0], 1'b0};
+      back_q <= {slope_y_q[30:0], 1'b0} - {slope_x_q[29:0], 2'b00};
     end
   end
 
@@ -282,8 +290,8 @@ module zsc_codec_expander
       fill_slot <= '0;
       fill_beat <= '0;
     end else begin
-      fill_valid <= build_q == BUILD_RAW || build_q == BUILD_CLEAR || build_q == BUILD_COLUMNS || build_q == BUILD_STEP;
-      if (build_q != BUILD_NONE) begin
+      fill_valid <= beat_valid_q;
+      if (beat_valid_q) begin
         fill_plane <= build_plane_q;
         fill_bank <= build_bank_q;
         fill_slot <= build_slot_q;

@@ -83,7 +83,10 @@ module zsc_codec_fill_control
   logic [CONTEXTS-1:0] ready_request;
   logic read_pick_valid;
   logic [CONTEXT_W-1:0] read_pick;
-  logic [1:0] read_line;
+  logic [1:0] pick_line;
+  logic read_load;
+  logic [CONTEXT_W-1:0] read_context_q;
+  logic [1:0] read_line_q;
 
   // a fill waits for a writeback of its tile and plane
   always_comb begin
@@ -126,7 +129,7 @@ module zsc_codec_fill_control
     end
   end
 
-  // line reads
+  // line reads: a line is claimed into the read register a cycle before it goes to l2
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       fetch_request[c] = status_q[c] == CONTEXT_FETCH && requested_q[c] != (wide_q[c] ? 3'd4 : 3'd1);
@@ -140,15 +143,32 @@ module zsc_codec_fill_control
     .clk(clk),
     .reset_n(reset_n),
     .request(fetch_request),
-    .advance(read_grant),
+    .advance(read_load),
     .grant_valid(read_pick_valid),
     .grant_index(read_pick)
   );
 
-  assign read_line = requested_q[read_pick][1:0];
-  assign read_valid = read_pick_valid;
-  assign read_addr = {addr_q[read_pick][25:2], addr_q[read_pick][1:0] | read_line};
-  assign read_id = {1'b0, read_pick, read_line};
+  assign pick_line = requested_q[read_pick][1:0];
+  assign read_load = read_pick_valid && (!read_valid || read_grant);
+  assign read_id = {1'b0, read_context_q, read_line_q};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+    end else if (read_load) begin
+      read_valid <= 1'b1;
+    end else if (read_grant) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_context_q <= read_pick;
+      read_line_q <= pick_line;
+      read_addr <= {addr_q[read_pick][25:2], addr_q[read_pick][1:0] | pick_line};
+    end
+  end
 
   // expansion
   zsc_codec_arbiter #(
@@ -218,7 +238,7 @@ module zsc_codec_fill_control
         if (expand_done && expand_done_context == CONTEXT_W'(c)) begin
           status_q[c] <= CONTEXT_FREE;
         end
-        if (read_grant && read_pick == CONTEXT_W'(c)) begin
+        if (read_load && read_pick == CONTEXT_W'(c)) begin
           requested_q[c] <= requested_q[c] + 1'b1;
         end
         if (arrive_valid && arrive_row[CONTEXT_W+1:2] == CONTEXT_W'(c)) begin
