@@ -268,7 +268,7 @@ module zsc_bank_datapath
       w_stencil <= 1'b0;
       w_depth_we <= 1'b0;
       w_stencil_we <= 1'b0;
-      w_valid <= 1'b0;
+      res_valid <= 1'b0;
       res_pipe <= '0;
       res_tag <= '0;
       res_mask <= '0;
