@@ -21,9 +21,9 @@ module zsc_bank_input_queue
   logic [XQ_CREDITS-1:0] next_free;
   logic [XQ_CREDITS-1:0] write_here;
 
-  // entry 0 is stage I; new quads land in the first free entry after the pop.
-  // The free entry takes the pins in every cycle, so that xq_valid, which
-  // arrives late, enables only the valid bit.
+  // entry 0 is stage I, and new quads land in the first free entry after the
+  // pop; that entry takes the pins in every cycle, so that the late xq_valid
+  // enables only its valid bit
   assign kept = pop ? (valid >> 1) : valid;
   assign next_free = ~kept & {kept[XQ_CREDITS-2:0], 1'b1};
   assign write_here = {XQ_CREDITS{push}} & next_free;
