@@ -29,4 +29,5 @@ export PIN_SIDES = l2_*:south *:north
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/codec/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.70

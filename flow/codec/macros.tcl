@@ -1,5 +1,6 @@
-# staging srams in a row above the band of L2 registers along the south
-# edge, the tile-state sram above the west one
+# staging srams at the west and east edges over the band of L2 registers,
+# pins facing the logic between them, like the bank's columns; a row of all
+# three shared too few channel tracks among their 1,550 data pins
 
 proc find_sram { pattern } {
   set found {}
@@ -24,24 +25,25 @@ set core_east [um [$core xMax]]
 set core_south [um [$core yMin]]
 
 # rows for the registers of the 1,170 L2 pins, next to their pins
-set l2_band 10.8
-
-# stage 0 faces stage 1 across a channel that serves both, stage 2 at the
-# east edge faces the narrower channel behind stage 1
-set stages [list [find_sram *u_stage0*] [find_sram *u_stage1*] [find_sram *u_stage2*]]
-set width [um [[[lindex $stages 0] getMaster] getWidth]]
-set free [expr { $core_east - $core_west - 3 * $width }]
-set site 0.054
-set shared_channel [expr { $site * round(2.0 * $free / 3 / $site) }]
+set l2_band 13.5
 
 set y [expr { $core_south + $l2_band }]
-place_macro -macro_name [[lindex $stages 0] getName] -location [list $core_west $y] -orientation MY
-place_macro -macro_name [[lindex $stages 1] getName] -location [list [expr { $core_west + $width + $shared_channel }] $y] -orientation R0
-place_macro -macro_name [[lindex $stages 2] getName] -location [list [expr { $core_east - $width }] $y] -orientation R0
-
-# the tile-state lookup feeds the L2 read requests below and the fill
-# control above, so it sits at the west edge just over the staging row
-set tile_state [find_sram *u_tile_state*]
-set stage_height [um [[[lindex $stages 0] getMaster] getHeight]]
 set gap 1.08
-place_macro -macro_name [$tile_state getName] -location [list $core_west [expr { $y + $stage_height + $gap }]] -orientation MY
+
+# stages 0 and 1 along the south band, stage 2 above stage 0. Flipped
+# upside down, each has its write data low, toward the L2 read data below,
+# and its read data high, toward the fill bus pins on the north edge.
+set stage0 [find_sram *u_stage0*]
+set stage1 [find_sram *u_stage1*]
+set stage2 [find_sram *u_stage2*]
+set width [um [[$stage0 getMaster] getWidth]]
+set height [um [[$stage0 getMaster] getHeight]]
+place_macro -macro_name [$stage0 getName] -location [list $core_west $y] -orientation R180
+place_macro -macro_name [$stage1 getName] -location [list [expr { $core_east - $width }] $y] -orientation MX
+place_macro -macro_name [$stage2 getName] -location [list $core_west [expr { $y + $height + $gap }]] -orientation R180
+
+# the tile-state sram above stage 1
+set tile_state [find_sram *u_tile_state*]
+set tile_state_width [um [[$tile_state getMaster] getWidth]]
+place_macro -macro_name [$tile_state getName] \
+  -location [list [expr { $core_east - $tile_state_width }] [expr { $y + $height + $gap }]] -orientation R0
