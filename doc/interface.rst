@@ -539,9 +539,10 @@ writes. ``ahb_hresp`` is OKAY otherwise.
        disabled waited only for its stencil tile
 
 Counters wrap at 2^32, and a write sets them. A quad counts as a hit when
-every plane it needs was present and no quad of its tile was parked when it
-was looked up, and as a miss otherwise; a released quad is not counted
-again.
+both planes of its tile were present and no quad of its tile was parked
+when it was looked up, and as a miss otherwise; a released quad is not
+counted again. In this revision a quad with the stencil disabled also waits
+for its stencil tile, so it counts as a miss when only that is missing.
 
 Writing 1 to ``FLUSH`` writes back every dirty tile that is cached when the
 write completes and drops it from the cache, then writes every changed

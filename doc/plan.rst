@@ -359,15 +359,58 @@ Main sizes and margins
        cycles, after which the pipe waits; it also bounds the tags in
        flight well below the 256 that ``quad_tag`` can name
    * - Wait queue
-     - 8 entries a bank
-     - the sizing parameter, range 6 to 12; it sets how many misses a bank
-       can park, not hit throughput
+     - 6 entries a bank
+     - the sizing parameter, range 6 to 12, chosen nearest the planned
+       22,000 cells a bank (see section Size at first synthesis); it sets
+       how many misses a bank can park, not hit throughput
    * - Hit throughput
      - one quad per bank per cycle
      - alternating even and odd SRAMs, write three cycles after read
    * - Cells
      - bank 22,000, codec 20,000, top 12,000 (estimates)
      - the locked figures are twice these, a ceiling against gross error
+
+Size at first synthesis
+-----------------------
+
+Every level was synthesized at full size at the slow corner before the
+floorplan was frozen. ``WAIT_DEPTH`` moves the bank by about 950 cells an
+entry, mostly the parked quad's payload, so the smallest accepted depth, 6,
+comes nearest the planned 22,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Cells at ``WAIT_DEPTH`` 8
+     - Cells at ``WAIT_DEPTH`` 6
+     - Locked ceiling
+   * - Bank
+     - 22,000
+     - 33,978
+     - 32,084
+     - 44,000
+   * - Codec
+     - 20,000
+     - 34,574
+     - 34,574
+     - 40,000
+   * - Top, own cells
+     - 12,000
+     - 23,280
+     - not yet counted
+     - 24,000
+
+Every level stays well above its estimate with the parameter set. The
+largest single cause is that every ASAP7 flop has only an inverted output,
+so each register brings an inverter (about 7,000 cells in a bank and 8,500
+in the codec). In the bank the wait queue (5,900 cells at 8 entries) and the
+two tag arrays with their second compare port for the eviction check (4,600
+each) follow, and in the codec the two writeback tile buffers held in flops
+(about 8,200 cells). The design is neither padded nor cut to meet the
+estimates, and the partition outlines are derived from these counts at the
+starting utilizations instead.
 
 Engineering changes
 -------------------

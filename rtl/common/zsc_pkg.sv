@@ -1,7 +1,7 @@
 package zsc_pkg;
 
   // sizing
-  localparam int WAIT_DEPTH = 8;
+  localparam int WAIT_DEPTH = 6;
   localparam int WQ_W = $clog2(WAIT_DEPTH);
 
   // structure
