@@ -13,10 +13,6 @@ RTL_top := $(RTL_COMMON) $(call rtl_files,rtl/bank) $(call rtl_files,rtl/codec) 
 # the top is built with the partitions as black boxes, from their port lists
 BLACKBOXES_top := zsc_bank zsc_codec
 
-# netlists and functional constraints handed to layout
-$(foreach level,$(LEVELS),$(eval $(level)_NETLIST := $(CURDIR)/$(BUILD)/$(level)/synth/zsc_$(level).v))
-$(foreach level,$(LEVELS),$(eval $(level)_SDC := $(CURDIR)/constraints/zsc_$(level).func.sdc))
-
 # A stamp's date moves only when the contents it lists change, so each stage reruns on a
 # change of content, not of date.
 define content_stamp
@@ -26,6 +22,7 @@ define content_stamp
 endef
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) model test signoff FORCE
+.PHONY: check-cases $(addprefix ci-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 .DELETE_ON_ERROR:
 
 all: synth
@@ -47,3 +44,50 @@ synth: $(addprefix synth-,$(LEVELS))
 
 model:
 	$(MAKE) -C model
+
+# own checks, each seen to fail on its bad case
+check-cases:
+	! tclsh scripts/vt_share.tcl tests/cases/vt_share_over.v $(SLVT_LIMIT_PCT) > /dev/null 2>&1
+
+# sign-off checks at every landing; mutants join once the bench passes
+CI_CHECKS := lock,design,bench
+
+define signoff_targets
+ci-$(1):
+	signoff run signoff/zsc_$(1).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/zsc_$(1).ci
+
+signoff-$(1):
+	signoff run signoff/zsc_$(1).toml
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_targets,$(level))))
+
+# constraints before routing: the bank on its placed DEF, the others on their netlists
+early-bank: $(BUILD)/bank/place/zsc_bank.def
+	signoff run signoff/zsc_bank.toml --early $< --out $(BUILD)/signoff/zsc_bank.early
+
+early-codec: $(BUILD)/codec/synth/zsc_codec.v
+	signoff run signoff/zsc_codec.toml --early $< --out $(BUILD)/signoff/zsc_codec.early
+
+early-top: $(BUILD)/top/synth/zsc_top.v
+	signoff run signoff/zsc_top.toml --early $< --out $(BUILD)/signoff/zsc_top.early
+
+# The steps run in order, each on its own, so that one failure does not hide the others.
+TEST_STEPS := synth check-cases $(addprefix ci-,$(LEVELS)) place-bank equiv-bank check-floorplan-bank \
+	$(addprefix early-,$(LEVELS))
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "PASS $$step"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# whole runs, outside CI, once each level is laid out to GDS
+signoff: $(addprefix signoff-,$(LEVELS))
