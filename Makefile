@@ -3,12 +3,9 @@ LEVELS := bank codec top
 SLVT_LIMIT_PCT := 25
 export FLOW_HOME ?= /opt/orfs/flow
 
-# rtl, packages first
-rtl_files = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
-RTL_COMMON := $(call rtl_files,rtl/common)
-RTL_bank := $(RTL_COMMON) $(call rtl_files,rtl/bank)
-RTL_codec := $(RTL_COMMON) $(call rtl_files,rtl/codec)
-RTL_top := $(RTL_COMMON) $(call rtl_files,rtl/bank) $(call rtl_files,rtl/codec) $(call rtl_files,rtl/top)
+# rtl, as each level's design description lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_files,designs/zsc_$(level).json)))
 
 # the top is built with the partitions as black boxes, from their port lists
 BLACKBOXES_top := zsc_bank zsc_codec

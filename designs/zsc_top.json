@@ -48,6 +48,7 @@
     "rtl/top/zsc_release_term.sv",
     "rtl/top/zsc_return_path.sv",
     "rtl/top/zsc_scoreboard.sv",
+    "rtl/top/zsc_slot_usage.sv",
     "rtl/top/zsc_stage.sv",
     "rtl/top/zsc_top.sv",
     "rtl/top/zsc_writeback_bus.sv"
