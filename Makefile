@@ -46,8 +46,8 @@ model:
 check-cases:
 	! tclsh scripts/vt_share.tcl tests/cases/vt_share_over.v $(SLVT_LIMIT_PCT) > /dev/null 2>&1
 
-# sign-off checks at every landing; mutants join once the bench passes
-CI_CHECKS := lock,design,bench
+# sign-off checks at every landing
+CI_CHECKS := lock,design,bench,mutants
 
 define signoff_targets
 ci-$(1):
