@@ -86,5 +86,9 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# whole runs, outside CI, once each level is laid out to GDS
-signoff: $(addprefix signoff-,$(LEVELS))
+# whole runs, outside CI, once each level is laid out to GDS; the top's run needs the
+# partitions' runs
+signoff:
+	$(MAKE) signoff-bank
+	$(MAKE) signoff-codec
+	$(MAKE) signoff-top
