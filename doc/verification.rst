@@ -1,0 +1,219 @@
+Verification
+============
+
+The top-level testbench ``zsc_tb`` drives ``zsc_top`` at its ports and
+checks every result and every L2 request against a reference model. The
+model was written from the Upington-ZSC interface specification before the
+RTL was read, and the bench never looks inside the design. It runs in
+Verilator (``--binary --timing``) and in the four-state simulator, and each
+run ends with ``BENCH PASS`` or with ``BENCH FAIL`` after the first error.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/zsc_tb.sv``
+     - clocks, resets, the design, the per-edge process of the core side,
+       the AHB-Lite master and the register helpers
+   * - ``tb/zsc_tb_tests.svh``
+     - the twelve runs, one task each
+   * - ``tb/zsc_tb_pkg.sv``
+     - types, register addresses and the classes below
+   * - ``tb/zsc_ref_model.svh``
+     - register copies, draw-state slots, the logical tiles of both planes,
+       the pixel test, the L2 layout with decode and encode, and the checks
+       of L2 requests and of the L2 image after a flush
+   * - ``tb/zsc_tile_format.svh``
+     - pixel coordinates, single-plane fitting and the smallest state of a
+       tile
+   * - ``tb/zsc_l2_slice.svh``
+     - the L2 slice: memory, credits, read returns and write
+       acknowledgements
+   * - ``tb/zsc_pipes.svh``
+     - quads offered, accepted and outstanding on each pipe, with their
+       predicted masks
+   * - ``tb/zsc_stimulus.svh``
+     - quads, tile pools and traffic patterns
+   * - ``tb/zsc_random.svh``
+     - the bench's own random generator, so that a seed repeats a run in
+       both simulators
+   * - ``tb/zsc_tb.f``
+     - file list of the RTL and the bench
+
+A tile's logical content is read from the L2 model when a quad first uses
+it, with the bases and clear values of that moment, and is then updated by
+every accepted quad in acceptance order. A quad's mask is predicted when
+``quad_valid`` and ``quad_ready`` meet, and the result is matched by pipe
+and tag. This order is exact because the bench keeps the pixel-order rule
+itself: a quad waits while another pipe has a quad of the same tile and
+position offered or outstanding. Invalidate and a core reset drop the
+logical tiles, so the next quads read L2 again.
+
+Tests change bases and clear values only while the cache holds no clean
+tile that was filled under the old values, because the specification leaves
+such a tile's later L2 image open.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Checked
+   * - results
+     - mask of every result, a result only for an outstanding tag, no
+       unknown control output after reset, no more than 16 quads accepted
+       from a pipe's oldest outstanding one
+   * - L2 requests
+     - credit held for each request, line-aligned address, no read id
+       reused while outstanding, no read of a line with an unacknowledged
+       write, every address inside the depth or stencil surface of a tile
+       that quads have used or inside its tile-state line, strobes of 0xFFF
+       or all bytes on a depth line, all bytes on a stencil line, exactly
+       the two bytes of eight tiles on a tile-state line
+   * - L2 image after a flush
+     - every tile that quads have used decodes to the model's content, and
+       a tile that changed or was written is in its smallest state under
+       the clear values of the writeback
+   * - AHB-Lite
+     - OKAY or a two-cycle ERROR as specified, read values and reset values
+       of every register with their reserved bits masked, writes that take
+       effect when they complete
+   * - resets
+     - ``quad_ready``, ``result_valid`` and the L2 request valids low while
+       ``rst_n`` is low, ``quad_ready`` low for four cycles after it rises,
+       ``ahb_hreadyout`` high and OKAY while ``hreset_n`` is low
+   * - progress
+     - no quad waits 6000 cycles for ``quad_ready``, no outstanding quad
+       waits 6000 cycles for any result, and a run ends within 400 us
+
+The L2 slice gives eight read and eight write credits by default, starting
+in the fourth ``clk`` cycle after ``rst_n`` rises, and returns one for each
+request it takes. Read data returns out of order after a random latency,
+one line a cycle, and writes are acknowledged in order. A write changes the
+memory when it is taken. On demand the slice holds all read data back,
+withholds credits of either kind, or lets a read of a line with an
+unacknowledged write return the old or the new content at random.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. ``+seed=N`` changes the random
+choices (default 1), ``+period_ns`` sets the ``clk`` period (default 1.0),
+``+max_errors=N`` lets a run go on past the first N-1 errors and ``+trace``
+prints every quad, result, L2 request and AHB-Lite wait state. ``hclk`` runs
+at 2.0 ns with a phase of 0.37 ns. The bench changes its inputs 20% of a
+period after the rising edge, clear of the clock gates inside the design.
+``tools/sim.mk`` builds and runs all twelve in either simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Covers
+     - Answers
+   * - ``workload``
+     - Four pipes stream Morton runs of 16 tiles each, every pipe starting
+       in another bank so that they take the banks in turn. After a warm-up
+       the slowest bank's quads a cycle over 1024 cycles give
+       ``FIGURE bank_quads_per_cycle``, and sixteen single hits give
+       ``FIGURE hit_latency_cycles``. A flush ends the run.
+     - D8
+   * - ``evictions``
+     - Random quads of random draw states over 36 tiles a bank in every
+       stored format: misses on each plane and both, dirty evictions and
+       refills, two quads to one pixel back to back, stencil-disabled and
+       uncovered quads; a flush, an invalidate and a refill.
+     - R2
+   * - ``formats``
+     - Every depth state (cleared, single-plane, raw, code 3) with every
+       stencil state (cleared, code 1, raw, code 3) filled and probed pixel
+       by pixel; tiles written back as cleared, single-plane, raw and one
+       pixel off a plane, and filled again; a tile written back equal to
+       the clear values and used again at once, through a flush and through
+       capacity eviction; a tile compared with a clear value changed while
+       it was dirty; a depth surface that wraps at 2^32.
+     - D3
+   * - ``wait_queue``
+     - In each bank, ``WAIT_DEPTH`` (from ``zsc_pkg``) quads of one missing
+       tile leave ``QUEUE_FULL`` clear, then the rest of the tile and a
+       second pass fill the queue while another pipe's hits in the other
+       banks go on; ``QUEUE_FULL`` is set, and clears on a write of one.
+     - D1, R2
+   * - ``credits``
+     - One read and one write credit throughout, write credits withheld for
+       600 cycles during evictions and refills, read credits withheld, and a
+       flush after a second starvation.
+     - D2
+   * - ``overtake``
+     - Tiles whose tile states share cache lines and L2 lines, with
+       acknowledgements 20 to 100 cycles late, so that tile-state lines are
+       evicted and read again while their writes are open; reads that
+       overtake writes get the old or the new line at random.
+     - D4
+   * - ``window``
+     - One pipe spread over all banks while fills of new tiles release
+       parked quads between its hits; a long miss ahead of hits on each
+       pipe and on all four at once.
+     - D6, R3
+   * - ``sharing``
+     - Four pipes streaming Morton tiles into one bank (printed as
+       ``FIGURE shared_bank_quads_per_cycle``), four pipes on the quad
+       columns of the same tiles, and random traffic with pipes sharing
+       tiles and pixels.
+     - D8
+   * - ``commands``
+     - Flush with quads parked on held fills, ``BUSY`` while it waits, a
+       second ``CONTROL`` write held until the flush ends; invalidate with
+       quads parked, after which every tile is probed against L2.
+     -
+   * - ``registers``
+     - Reset values, read back with reserved bits masked, read-only and
+       unused addresses, byte and halfword accesses ending in ERROR, SEQ
+       and BUSY transfers, counters written near the wrap and counting the
+       quads of each bank, and a draw-state write held while quads of its
+       slot are parked and other slots go on.
+     - R4
+   * - ``core_reset``
+     - ``rst_n`` alone falls between edges with quads, reads and writes in
+       flight; AHB-Lite transfers end in a two-cycle ERROR meanwhile. In the
+       first cycle after it rises every pipe offers a quad and the AHB-Lite
+       master starts a read, and the L2 slice restarts with one credit of
+       each kind. Reset values and counters are checked, then traffic and a
+       flush.
+     -
+   * - ``fabric_reset``
+     - ``hreset_n`` alone falls during a draw-state write while traffic
+       runs; results go on, the register holds its old or new value, a read
+       in the first cycle after the reset is served, the configuration is
+       kept, and a write in the first cycle after a second reset completes.
+     -
+
+Fault detection
+---------------
+
+Copies of the RTL in ``build/`` with one change each were run against the
+bench. Depth function 3 (less or equal) tested as less is caught by
+``evictions`` and ``sharing`` with a mask mismatch. A classifier that never
+chooses single-plane is caught by ``formats`` and ``evictions`` after their
+flush. Increment with saturation that wraps is caught by ``evictions`` and
+``sharing`` in the stencil image after the flush. The same changes pass
+``workload``, whose random depths rarely meet the stored ones.
+
+Known misses
+------------
+
+- The runs use the package's ``WAIT_DEPTH`` only; other depths need another
+  build.
+- ``STENCIL_WAITS`` is only written and read back, because no run can
+  force a stencil-disabled quad to wait for its stencil tile alone.
+- ``HITS`` and ``MISSES`` are checked for their sum and for a miss on each
+  tile's first use, not quad by quad.
+- The release term of ECO 1 is not simulated by this bench.
+- Scan shift is not exercised; ``scan_en`` stays 0.
