@@ -1,0 +1,137 @@
+VERIFY := $(BUILD)/verify
+VERIFY_RTL ?= rtl
+VERIFY_DEPTHS := 6 12
+VERIFY_DEPTH_RUNS := wait_queue workload
+ECO1_PATCH := eco/eco1/release_term.patch
+
+.PHONY: bench-depths bench-eco1 xcheck verify-cases verify-force
+
+verify-force:
+
+# sources, as the top's design description lists them, and the SRAM models
+verify_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+VERIFY_RTL_FILES := $(patsubst rtl/%,%,$(call verify_design_files,designs/zsc_top.json) $(sort $(wildcard rtl/macros/*.sv)))
+verify_sources = $(sort $(wildcard $(VERIFY_RTL)/*/*)) designs/zsc_top.json scripts/rtl_copy.sh
+
+# Make reads a folder once, before a copy is made in it, so a copy's files are named after
+# the source's.
+verify_copy_rtl = $(addprefix $(1)/,$(VERIFY_RTL_FILES))
+
+# the bench's own files and runs
+VERIFY_BENCH_SOURCES = $(filter tb/%.sv,$(shell cat tb/zsc_tb.f))
+VERIFY_BENCH_RUNS = $(shell sed -n 's/^ *"\([a-z0-9_]*\)": *test_[a-z0-9_]*();.*/\1/p' tb/zsc_tb.sv)
+
+# An unoptimized build takes a third of the time of the default one, and every run still
+# finishes in seconds.
+VERIFY_BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	--x-initial unique --x-assign unique -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+	--top-module zsc_tb -Itb
+
+VERIFY_ELABORATE = verilator --lint-only -Wno-lint -Wno-style --top-module zsc_top
+
+VERIFY_XCHECK_SIM = poppy sim --threads 2 --build-threads 2 --top zsc_xcheck_tb
+
+# copy of the rtl and the bench built on it
+# $(1) copy, $(2) changes for scripts/rtl_copy.sh, $(3) further inputs
+define verify_bench_copy
+$(VERIFY)/$(1)/sources.sha256: verify-force
+	@mkdir -p $$(@D)
+	@{ echo '$(VERIFY_RTL) $(2)'; sha256sum $$(verify_sources) $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(VERIFY)/$(1)/copied: $(VERIFY)/$(1)/sources.sha256
+	@echo "copy of $(VERIFY_RTL) in $(VERIFY)/$(1): $(2)"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY)/$(1) $(2)
+	@touch $$@
+
+$(VERIFY)/$(1)/bench/Vzsc_tb: $(VERIFY)/$(1)/copied $$(VERIFY_BENCH_SOURCES) $$(wildcard tb/*.svh)
+	@echo "bench build in $(VERIFY)/$(1)/bench"
+	@rm -rf $(VERIFY)/$(1)/bench
+	@mkdir -p $(VERIFY)/$(1)/bench
+	@$$(VERIFY_BENCH_BUILD) --Mdir $(VERIFY)/$(1)/bench $$(call verify_copy_rtl,$(VERIFY)/$(1)/rtl) $$(VERIFY_BENCH_SOURCES) \
+		> $(VERIFY)/$(1)/build.log 2>&1 || { grep -m 20 '^%Error' $(VERIFY)/$(1)/build.log; exit 1; }
+endef
+
+# wait-queue depth limits
+define verify_depth_targets
+$(call verify_bench_copy,depth$(1),depth $(1))
+
+$(VERIFY)/depth$(1)/elaboration.log: $(VERIFY)/depth$(1)/copied tests/depths/zsc_depth_check.sv
+	@echo "elaboration of the top in $(VERIFY)/depth$(1)"
+	@$(VERIFY_ELABORATE) +define+EXPECTED_WAIT_DEPTH=$(1) $$(call verify_copy_rtl,$(VERIFY)/depth$(1)/rtl) \
+		tests/depths/zsc_depth_check.sv > $$@.new 2>&1 || { grep -A 1 '^%' $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(foreach depth,$(VERIFY_DEPTHS),$(eval $(call verify_depth_targets,$(depth))))
+
+bench-depths: $(foreach depth,$(VERIFY_DEPTHS),$(VERIFY)/depth$(depth)/elaboration.log $(VERIFY)/depth$(depth)/bench/Vzsc_tb)
+	@status=0; \
+	for depth in $(VERIFY_DEPTHS); do \
+		sed -n "s/^-Info: [^ ]* \(.* is [0-9]*\)$$/depth$$depth: \1/p" $(VERIFY)/depth$$depth/elaboration.log; \
+		BENCH_EXPECT="WAIT_DEPTH $$depth" tools/run_bench.sh $(VERIFY)/depth$$depth/bench/Vzsc_tb \
+			$(VERIFY)/depth$$depth/runs depth$$depth $(VERIFY_DEPTH_RUNS) || status=1; \
+	done; \
+	exit $$status
+
+# base bank and codec under the ECO 1 release term
+VERIFY_ECO1_FILES := rtl/top/zsc_release_term.sv rtl/top/zsc_scoreboard.sv
+verify_patch_files = $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(1)))
+
+$(eval $(call verify_bench_copy,eco1,patch $(ECO1_PATCH),$(ECO1_PATCH)))
+
+$(VERIFY)/eco1/copied: $(VERIFY)/eco1/patch_files
+
+$(VERIFY)/eco1/patch_files: $(ECO1_PATCH)
+	@mkdir -p $(@D)
+	@test "$(call verify_patch_files,$<)" = "$(VERIFY_ECO1_FILES)" || \
+		{ echo "$< changes $(call verify_patch_files,$<), not $(VERIFY_ECO1_FILES)"; exit 1; }
+	@echo "$(call verify_patch_files,$<)" > $@
+
+bench-eco1: $(VERIFY)/eco1/bench/Vzsc_tb
+	@tools/run_bench.sh $< $(VERIFY)/eco1/runs eco1 $(VERIFY_BENCH_RUNS)
+
+# four-state reset check
+# $(1) rtl folder, $(2) output folder
+define verify_xcheck_run
+mkdir -p $(2); \
+$(VERIFY_XCHECK_SIM) $(call verify_copy_rtl,$(1)) tests/xcheck/zsc_xcheck_tb.sv > $(2)/xcheck.log 2>&1; \
+status=$$?; \
+grep -E '^(unknown|XCHECK|ERROR)|cycles' $(2)/xcheck.log; \
+test $$status -eq 0 && grep -q '^XCHECK PASS$$' $(2)/xcheck.log
+endef
+
+xcheck:
+	@$(call verify_xcheck_run,$(VERIFY_RTL),$(VERIFY)/xcheck)
+
+# Each bad case must fail with its own message, so that a check that can't run is never
+# taken for a refusal.
+VERIFY_CASES := $(VERIFY)/cases
+
+verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
+	@echo "== top control flop without reset"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/pipe_input patch tests/cases/xcheck_pipe_input_no_reset.patch
+	@! ( $(call verify_xcheck_run,$(VERIFY_CASES)/pipe_input/rtl,$(VERIFY_CASES)/pipe_input) )
+	@grep -q '^unknown: quad_ready' $(VERIFY_CASES)/pipe_input/xcheck.log
+
+	@echo "== bank output flop without reset"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/bank_res_valid patch tests/cases/xcheck_bank_res_valid_no_reset.patch
+	@! ( $(call verify_xcheck_run,$(VERIFY_CASES)/bank_res_valid/rtl,$(VERIFY_CASES)/bank_res_valid) )
+	@grep -q '^unknown: dut.res_valid' $(VERIFY_CASES)/bank_res_valid/xcheck.log
+
+	@echo "== bank with its own WAIT_DEPTH"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/bank_depth depth 12 patch tests/cases/depth_bank_own_wait_depth.patch
+	@! $(VERIFY_ELABORATE) +define+EXPECTED_WAIT_DEPTH=12 $(call verify_copy_rtl,$(VERIFY_CASES)/bank_depth/rtl) \
+		tests/depths/zsc_depth_check.sv > $(VERIFY_CASES)/bank_depth/elaboration.log 2>&1
+	@grep 'WAIT_DEPTH 12 gives' $(VERIFY_CASES)/bank_depth/elaboration.log
+
+	@echo "== failing bench run"
+	@! tools/run_bench.sh $(VERIFY)/depth6/bench/Vzsc_tb $(VERIFY_CASES)/unknown_run depth6 no_such_run \
+		> $(VERIFY_CASES)/unknown_run.log
+	@grep 'unknown test' $(VERIFY_CASES)/unknown_run.log
+
+	@echo "== ECO patch that reaches into the bank"
+	@test "$(call verify_patch_files,tests/cases/depth_bank_own_wait_depth.patch)" != "$(VERIFY_ECO1_FILES)"
+	@echo "$(call verify_patch_files,tests/cases/depth_bank_own_wait_depth.patch) is not $(VERIFY_ECO1_FILES)"
+
+	@echo "every bad case was refused"
