@@ -105,7 +105,8 @@ Runs
 
 Each run is selected with ``+test=NAME``. ``+seed=N`` changes the random
 choices (default 1), ``+period_ns`` sets the ``clk`` period (default 1.0),
-``+max_errors=N`` lets a run go on past the first N-1 errors and ``+trace``
+``+max_errors=N`` lets a run go on past the first N-1 errors,
+``+stall_limit=N`` sets the progress time-out in cycles and ``+trace``
 prints every quad, result, L2 request and AHB-Lite wait state. ``hclk`` runs
 at 2.0 ns with a phase of 0.37 ns. The bench changes its inputs 20% of a
 period after the rising edge, clear of the clock gates inside the design.
@@ -152,10 +153,11 @@ period after the rising edge, clear of the clock gates inside the design.
        flush after a second starvation.
      - D2
    * - ``overtake``
-     - Tiles whose tile states share cache lines and L2 lines, with
-       acknowledgements 20 to 100 cycles late, so that tile-state lines are
-       evicted and read again while their writes are open; reads that
-       overtake writes get the old or the new line at random.
+     - Cleared tiles whose tile states share cache lines and L2 lines are
+       written, then flushed while each pipe alternates fills of a tile
+       whose line the flush is writing with fills of a tile whose line
+       takes its place; acknowledgements come 20 to 150 cycles late, and a
+       read that overtakes a write gets the old or the new line at random.
      - D4
    * - ``window``
      - One pipe spread over all banks while fills of new tiles release
@@ -204,7 +206,9 @@ bench. Depth function 3 (less or equal) tested as less is caught by
 chooses single-plane is caught by ``formats`` and ``evictions`` after their
 flush. Increment with saturation that wraps is caught by ``evictions`` and
 ``sharing`` in the stencil image after the flush. The same changes pass
-``workload``, whose random depths rarely meet the stored ones.
+``workload``, whose random depths rarely meet the stored ones. Strobes of
+0xFF for a single-plane line are caught by ``formats`` and ``evictions`` at
+the write, and a return window of 17 by ``window`` and ``evictions``.
 
 Known misses
 ------------
@@ -217,3 +221,6 @@ Known misses
   tile's first use, not quad by quad.
 - The release term of ECO 1 is not simulated by this bench.
 - Scan shift is not exercised; ``scan_en`` stays 0.
+- No run makes the codec look up a tile-state line while that line waits
+  in its victim register for an acknowledgement: a copy of the RTL whose
+  victim register never hits passes every run.
