@@ -18,6 +18,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The steps of make test run in order, each on its own, so that one failure does not hide
+# the others. An include below may add its own with +=.
+TEST_STEPS := synth check-cases $(addprefix ci-,$(LEVELS)) place-bank equiv-bank check-floorplan-bank \
+	$(addprefix early-,$(LEVELS))
+
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) model test signoff FORCE
 .PHONY: check-cases $(addprefix ci-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 .DELETE_ON_ERROR:
@@ -68,10 +73,6 @@ early-codec: $(BUILD)/codec/synth/zsc_codec.v
 
 early-top: $(BUILD)/top/synth/zsc_top.v
 	signoff run signoff/zsc_top.toml --early $< --out $(BUILD)/signoff/zsc_top.early
-
-# The steps run in order, each on its own, so that one failure does not hide the others.
-TEST_STEPS := synth check-cases $(addprefix ci-,$(LEVELS)) place-bank equiv-bank check-floorplan-bank \
-	$(addprefix early-,$(LEVELS))
 
 test:
 	@passed=0; failed=0; \
