@@ -9,8 +9,10 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/zsc_bank.func.sdc
 # memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+# the memories have one typical view, taken at both corners
+SLOW_MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                       $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+FAST_MACRO_LIB_FILES = $(SLOW_MACRO_LIB_FILES)
 
 # floorplan
 export START_UTILIZATION = 50

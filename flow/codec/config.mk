@@ -9,8 +9,10 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/zsc_codec.func.sdc
 # memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
-MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+# the memories have one typical view, taken at both corners
+SLOW_MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                       $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+FAST_MACRO_LIB_FILES = $(SLOW_MACRO_LIB_FILES)
 
 # floorplan
 export START_UTILIZATION = 46

@@ -124,8 +124,12 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
   set utilization [expr { 100.0 * $area / ([$core dx] * double([$core dy])) }]
   set target [setting START_UTILIZATION]
   set tolerance [setting START_UTILIZATION_TOLERANCE 3]
-  result [expr { abs($utilization - $target) <= $tolerance }] start_utilization \
-    [format "%.1f%% against %s%% +- %s" $utilization $target $tolerance]
+  if { $target != "" } {
+    result [expr { abs($utilization - $target) <= $tolerance }] start_utilization \
+      [format "%.1f%% against %s%% +- %s" $utilization $target $tolerance]
+  } else {
+    puts [format "INFO start_utilization: %.1f%%, the level has no starting figure" $utilization]
+  }
 
   # macros: inside the core, fixed, apart, pins facing the logic
   set logic_room [expr { int(5.0 * $units) }]
@@ -134,6 +138,12 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
     set name [$inst getName]
     set inside [expr { [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] }]
     result [expr { $inside && [$inst isFixed] }] macro_placed "$name at [$inst getOrient], fixed and inside the core"
+
+    # a partition at the top keeps the orientation it was laid out in
+    if { [setting MACRO_ORIENTATION facing] == "R0" } {
+      result [expr { [$inst getOrient] == "R0" }] macro_orientation "$name at [$inst getOrient], not mirrored"
+      continue
+    }
 
     set side [pin_side $inst]
     if { $side == "west" } {
@@ -178,13 +188,12 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
   }
   result [expr { $intruders == 0 }] macro_keep_out "$intruders cells within the macros' halo"
 
-  # named keep-outs, such as spare room held for later cells
-  foreach blockage [$block getBlockages] {
-    if { [$blockage getInstance] != "NULL" } {
-      continue
-    }
-    set box [$blockage getBBox]
-    set limit [$blockage getMaxDensity]
+  # spare room held for later cells, where the flow kept some
+  set room [odb::dbStringProperty_find $block scoreboard_room]
+  if { $room != "NULL" } {
+    lassign [$room getValue] x_min y_min x_max y_max limit
+    set box [odb::Rect [expr { int($x_min * $units) }] [expr { int($y_min * $units) }] \
+      [expr { int($x_max * $units) }] [expr { int($y_max * $units) }]]
     set cell_area 0.0
     foreach cell [$block getInsts] {
       set cell_box [$cell getBBox]
@@ -193,9 +202,10 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
       }
     }
     set density [expr { 100.0 * $cell_area / ([$box dx] * double([$box dy])) }]
-    result [expr { $density <= $limit + 5.0 }] placement_keep_out \
-      [format "%.1f%% of the blockage at (%.1f %.1f) filled, limit %.0f%%" $density \
-        [expr { [$box xMin] / double($units) }] [expr { [$box yMin] / double($units) }] $limit]
+    set tolerance [setting SPARE_ROOM_TOLERANCE 5]
+    result [expr { $density <= $limit + $tolerance }] spare_room \
+      [format "%.1f%% of the scoreboard's box (%.1f %.1f) (%.1f %.1f) filled, limit %s%% + %s" \
+        $density $x_min $y_min $x_max $y_max $limit $tolerance]
   }
 
   # pin sides and layers: PIN_SIDES pairs a port pattern with its edge,
@@ -333,10 +343,23 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
       continue
     }
     set feeds_block 0
-    if { [$bterm getNet] != "NULL" } {
-      foreach iterm [[$bterm getNet] getITerms] {
-        if { [[[$iterm getInst] getMaster] isBlock] } {
+    set pending [list [$bterm getNet]]
+    while { [llength $pending] && !$feeds_block } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if { [$master isBlock] } {
           set feeds_block 1
+        } elseif { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend pending [$output getNet]
+            }
+          }
         }
       }
     }

@@ -31,9 +31,25 @@ set core [$block getCoreArea]
 set core_area [expr { [$core dx] * double([$core dy]) / pow([$block getDbUnitsPerMicron], 2) }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 
-# endpoints without a constraint; check_setup gives 1 when clean
-if { ![check_setup -unconstrained_endpoints -verbose] } {
-  lappend faults "unconstrained endpoints"
+# endpoints without a constraint, but for those UNCONSTRAINED_ALLOWED
+# names with its reason in the level's settings
+set allowed [expr { [info exists ::env(UNCONSTRAINED_ALLOWED)] ? $::env(UNCONSTRAINED_ALLOWED) : "" }]
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
+foreach line [split $unconstrained \n] {
+  if { ![regexp {^  (\S+)$} $line -> pin] } {
+    continue
+  }
+  set excused 0
+  foreach pattern $allowed {
+    if { [string match $pattern $pin] } {
+      set excused 1
+    }
+  }
+  if { $excused } {
+    puts "allowed unconstrained endpoint $pin"
+  } else {
+    lappend faults "unconstrained endpoint $pin"
+  }
 }
 if { ![check_setup -no_clock -verbose] } {
   lappend faults "unclocked registers"

@@ -4,16 +4,6 @@ set ::scan_die $die
 set ::scan_entry_edge [expr { [info exists ::env(SCAN_ENTRY_EDGE)] ? $::env(SCAN_ENTRY_EDGE) : "north" }]
 set last_excluded [expr { [info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : "*stage1*" }]
 
-# first placement, where the flow skipped it because the pins were fixed
-set placed 0
-set unplaced 0
-foreach inst [$block getInsts] {
-  if { [$inst isPlaced] } { incr placed } else { incr unplaced }
-}
-if { $unplaced > $placed } {
-  global_placement -skip_io -density [place_density_with_lb_addon]
-}
-
 # scan flops by clock; SCAN_CHAINS lists index:clock for each chain
 set flops_of [dict create]
 set clock_of [dict create]

@@ -1,0 +1,55 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = zsc_top
+export DESIGN_NICKNAME = top
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/zsc_top.func.sdc
+
+# partitions, from the views of their placed layouts
+export ADDITIONAL_LEFS = $(PROJECT_BUILD)/bank/pnr/views/zsc_bank.lef \
+                         $(PROJECT_BUILD)/codec/pnr/views/zsc_codec.lef
+SLOW_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/pnr/views/zsc_bank_slow.lib \
+                       $(PROJECT_BUILD)/codec/pnr/views/zsc_codec_slow.lib
+FAST_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/pnr/views/zsc_bank_fast.lib \
+                       $(PROJECT_BUILD)/codec/pnr/views/zsc_codec_fast.lib
+
+# every stage's wire estimate
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top/wire_rc.tcl
+
+# floorplan
+export DIE_AREA = 0 0 645 130
+export CORE_AREA = 0.54 0.54 644.436 129.6
+export WEST_BLOCK_WIDTH = 20
+export CHANNEL_WIDTH = 4
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/partitions.tcl
+export MACRO_ORIENTATION = R0
+export MACRO_ROWS_HALO_X = 1.0
+
+# no rows in the thin strips above and below the partitions, so that the
+# top's logic gathers in the west block, the hub and the channels instead of
+# thinning out along the die
+export MACRO_ROWS_HALO_Y = 4.0
+export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export SCAN_CHAINS = 10:clk 11:hclk
+export SCAN_ENTRY_EDGE = west
+export PIN_SIDES = quad_*:north result_*:north clk:north rst_n:north l2_*:south *:west
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/after_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/scoreboard_room_release.tcl
+export SCOREBOARD_DENSITY = 50
+export PLACE_DENSITY = 0.60
+
+# the L2 ports meet the codec's pins straight below them
+export DONT_BUFFER_PORTS = 1
+
+# The views give each partition's rst_n a setup and hold check where the
+# flat design has its reset synchronizer's recovery check, and the reset's
+# hold side is cut by the constraints, so these pins read as unconstrained.
+export UNCONSTRAINED_ALLOWED = u_bank*/rst_n u_codec/rst_n
