@@ -13,12 +13,15 @@ codec_SDC ?= $(CURDIR)/constraints/zsc_codec.func.sdc
 top_NETLIST ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
 top_SDC ?= $(CURDIR)/constraints/zsc_top.func.sdc
 
+# the top places the partitions from the views of their placed layouts
+top_VIEWS = $(foreach level,bank codec,$(addprefix $(call pnr_dir,$(level))/views/zsc_$(level),.lef _slow.lib _fast.lib))
+
 # scan flops stay free to be sized; flops without a scan twin are barred
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
 pnr_dir = $(PROJECT_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_dir,$(1))/results
-pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk
+pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(if $(CHECK_CONFIG),$(abspath $(CHECK_CONFIG)),$(CURDIR)/flow/$(1)/config.mk) \
@@ -61,22 +64,34 @@ $(call pnr_results,$(1))/1_2_yosys.sdc: FORCE
 	@test -f $($(1)_SDC) || { echo "no constraints $($(1)_SDC)"; exit 1; }
 	@cmp -s $($(1)_SDC) $$@ || cp $($(1)_SDC) $$@
 
-$(eval $(call pnr_stage,$(1),1_synth,$(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc))
+$(eval $(call pnr_stage,$(1),1_synth,$(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc $($(1)_VIEWS)))
 $(eval $(call pnr_stage,$(1),2_1_floorplan,$(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc,$(CURDIR)/flow/scripts/scan_swap.tcl,do-2_floorplan.sdc))
-$(eval $(call pnr_stage,$(1),2_2_floorplan_macro,$(call pnr_results,$(1))/2_1_floorplan.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/macros.tcl)))
+$(eval $(call pnr_stage,$(1),2_2_floorplan_macro,$(call pnr_results,$(1))/2_1_floorplan.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/macros.tcl $(CURDIR)/flow/$(1)/partitions.tcl)))
 $(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_floorplan_macro.odb $(call pnr_results,$(1))/2_1_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pdn.tcl $(CURDIR)/flow/scripts/pdn_*.tcl),do-2_floorplan))
-$(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl))
+$(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
-$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc))
+$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl)))
 $(eval $(call pnr_stage,$(1),3_4_place_resized,$(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/2_floorplan.sdc))
-$(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,,do-3_place do-3_place.sdc))
+$(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/scoreboard_room_release.tcl),do-3_place.sdc))
+
+# timing repair of the placed level, which the clock tree step takes on
+$(eval $(call pnr_stage,$(1),3_6_place_repair_timing,$(call pnr_results,$(1))/3_5_place_dp.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/dont_use.tcl,&& cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.odb))
 
 # timing, area and the flow's own failures of the placed level
-$(call pnr_dir,$(1))/place_report.txt: $(call pnr_results,$(1))/3_5_place_dp.odb $(CURDIR)/flow/scripts/report_place.tcl
+$(call pnr_dir,$(1))/place_report.txt: $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(CURDIR)/flow/scripts/report_place.tcl
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 		PLACE_REPORT=$$@.new SYNTH_LOG=$(call pnr_dir,$(1))/logs/1_synth.log
 	mv $$@.new $$@
+
+# views of a placed partition for the top: abstract and one Liberty a corner
+$(call pnr_dir,$(1))/views/zsc_$(1).lef: $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(CURDIR)/flow/scripts/write_views.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_slow \
+		CORNERS=slow VIEW_DIR=$$(@D)
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_fast \
+		CORNERS=fast VIEW_DIR=$$(@D)
+
+$(call pnr_dir,$(1))/views/zsc_$(1)_slow.lib $(call pnr_dir,$(1))/views/zsc_$(1)_fast.lib: $(call pnr_dir,$(1))/views/zsc_$(1).lef ;
 
 # picture of the placed level, drawn by openroad from the DEF
 $(call pnr_dir,$(1))/$(1)_place.png: $(call pnr_dir,$(1))/place_report.txt $(CURDIR)/flow/scripts/save_image.tcl
@@ -84,7 +99,8 @@ $(call pnr_dir,$(1))/$(1)_place.png: $(call pnr_dir,$(1))/place_report.txt $(CUR
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image \
 		IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
 
-.PHONY: place-$(1) floorplan-$(1) check-floorplan-$(1) image-$(1)
+.PHONY: place-$(1) floorplan-$(1) check-floorplan-$(1) image-$(1) views-$(1)
+views-$(1): $(call pnr_dir,$(1))/views/zsc_$(1).lef
 image-$(1): $(call pnr_dir,$(1))/$(1)_place.png
 
 floorplan-$(1): $(call pnr_results,$(1))/2_4_floorplan_pdn.odb
@@ -92,7 +108,7 @@ floorplan-$(1): $(call pnr_results,$(1))/2_4_floorplan_pdn.odb
 place-$(1): $(call pnr_dir,$(1))/place_report.txt
 	@cat $$<
 
-check-floorplan-$(1): $(call pnr_results,$(1))/3_5_place_dp.odb
+check-floorplan-$(1): $(call pnr_results,$(1))/3_6_place_repair_timing.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=floorplan; floorplan=$$$$?; \
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_place \
