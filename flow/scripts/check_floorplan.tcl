@@ -14,9 +14,28 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
 
+# A miss that the pending list names, under floorplan-LEVEL-CHECK, is shown
+# as open and does not fail the run; a pending row that no longer misses
+# does.
+set ::pending {}
+if { [info exists ::env(PENDING_FILE)] && [file exists $::env(PENDING_FILE)] } {
+  set file [open $::env(PENDING_FILE)]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^(\S+)} $line -> key] } {
+      lappend ::pending $key
+    }
+  }
+  close $file
+}
+set ::passed_keys {}
+
 proc result { passed name detail } {
+  set key floorplan-$::env(DESIGN_NICKNAME)-$name
   if { $passed } {
     puts "PASS $name: $detail"
+    lappend ::passed_keys $key
+  } elseif { [lsearch -exact $::pending $key] >= 0 } {
+    puts "OPEN $name: $detail (pending as $key)"
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
@@ -391,6 +410,13 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
   set fanout_limit [setting SCAN_ENABLE_FANOUT 64]
   result [expr { $enabled == $scan_flops && $largest <= $fanout_limit }] scan_enable_tree \
     "$enabled of $scan_flops scan enables reached, $inverted inverted, largest fanout $largest (limit $fanout_limit)"
+}
+
+foreach key $::pending {
+  if { [lsearch -exact $::passed_keys $key] >= 0 } {
+    puts "FAIL pending: $key no longer misses, so its row must go"
+    incr failures
+  }
 }
 
 puts "$failures checks failed"
