@@ -24,7 +24,7 @@ pnr_results = $(call pnr_dir,$(1))/results
 pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(if $(CHECK_CONFIG),$(abspath $(CHECK_CONFIG)),$(CURDIR)/flow/$(1)/config.mk) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	PROJECT_BUILD=$(PROJECT_BUILD) \
 	SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
@@ -108,11 +108,22 @@ floorplan-$(1): $(call pnr_results,$(1))/2_4_floorplan_pdn.odb
 place-$(1): $(call pnr_dir,$(1))/place_report.txt
 	@cat $$<
 
+# CHECK_CONFIG holds the check to other settings than the level's own
 check-floorplan-$(1): $(call pnr_results,$(1))/3_6_place_repair_timing.odb
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=floorplan; floorplan=$$$$?; \
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_place \
-		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml CHECK_STAGE=place && exit $$$$floorplan
+	$$(call orfs,$(1)) run DESIGN_CONFIG=$$(abspath $$(or $$(CHECK_CONFIG),flow/$(1)/config.mk)) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=floorplan \
+		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml PENDING_FILE=$(CURDIR)/signoff/pending; floorplan=$$$$?; \
+	$$(call orfs,$(1)) run DESIGN_CONFIG=$$(abspath $$(or $$(CHECK_CONFIG),flow/$(1)/config.mk)) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_place CHECK_STAGE=place \
+		LIMITS_FILE=$(CURDIR)/signoff/zsc_$(1).limits.toml PENDING_FILE=$(CURDIR)/signoff/pending && exit $$$$floorplan
 endef
 
 $(foreach level,bank codec top,$(eval $(call pnr_level,$(level))))
+
+# the floorplan check, seen to fail on a copy of the bank's settings that
+# routes up to M7
+check-floorplan-case: $(call pnr_results,bank)/3_6_place_repair_timing.odb
+	$(MAKE) --no-print-directory check-floorplan-bank CHECK_CONFIG=tests/cases/pnr_bank_top_layer_m7.mk > $(call pnr_dir,bank)/check_case.log 2>&1; \
+	status=$$?; grep -q "^FAIL routing_layers" $(call pnr_dir,bank)/check_case.log && test $$status -ne 0
+
+TEST_STEPS += check-floorplan-case
