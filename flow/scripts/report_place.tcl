@@ -55,15 +55,6 @@ if { ![check_setup -no_clock -verbose] } {
   lappend faults "unclocked registers"
 }
 
-# constraints that matched nothing when the flow read them
-set log [open $::env(SYNTH_LOG)]
-foreach line [split [read $log] \n] {
-  if { [regexp {STA-03[0-9][0-9]\].* not found|does nothing} $line] } {
-    lappend faults "constraint: $line"
-  }
-}
-close $log
-
 # macros: placed, fixed, inside the core, on the grid, apart
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -111,6 +102,24 @@ foreach net {VDD VSS} {
 }
 
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# constraints that match nothing: the level's constraints are read once
+# more with each object query counting the queries that come back empty
+set ::unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::sdc_$command
+  proc ::$command { args } [string map [list COMMAND $command] {
+    set found [::sdc_COMMAND {*}$args]
+    if { [llength $found] == 0 && [lsearch -exact $args -quiet] < 0 } {
+      lappend ::unmatched "COMMAND $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SDC_FILE)
+foreach query $::unmatched {
+  lappend faults "constraint matches nothing: $query"
+}
 
 set report [open $::env(PLACE_REPORT) w]
 puts $report [format "%-6s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %6.1f ps  TNS %7.1f ps  utilization %4.1f%%  cells %d" \
