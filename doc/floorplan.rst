@@ -1,0 +1,324 @@
+Floorplan
+=========
+
+The die is 645 x 130 um. From west to east it holds the west block, bank 0,
+bank 1, the hub, the codec, bank 2 and bank 3. The banks and the codec are
+hardened partitions, placed at the top from the abstracts and timing views
+of their placed layouts. The top's own logic stands in the west block and
+the hub. Quad and result pins are on the north edge, the L2 link on the
+south edge under the codec, and AHB-Lite, the fabric clock and reset, and
+scan on the west edge.
+
+.. image:: top_place.png
+   :alt: placed top level, west at the left
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Die
+     - 645 x 130 um
+     - the plan's outline; the core is inset by 0.54 um (two rows) on every
+       side, which leaves 643.9 x 129.1 um
+   * - Bank
+     - 106 x 122 um
+     - the plan's 22,000 cells at about 0.13 um2 each (2,900 um2) and the four
+       SRAMs (3,531 um2) fill 50% of a 12,690 um2 core
+   * - Codec
+     - 131 x 122 um
+     - 20,000 cells (2,600 um2) and the four SRAMs (4,756 um2) fill 46% of a
+       15,820 um2 core
+   * - Partition height
+     - 122 um
+     - a 256x128 SRAM (84 um) and a 128x64 (21.6 um) stacked with a 1.08 um
+       gap, and rows under them; 3.5 um of the die's height stays free above
+       and below for the top's pins
+   * - West block
+     - 20 um
+     - the plan's width; holds the AHB-Lite slave, the register bridge and
+       register file, and the reset synchronizers
+   * - Channels
+     - 4 um
+     - plain channels between bank 0 and bank 1, the codec and bank 2, and
+       bank 2 and bank 3; they carry no logic, only repeaters and the top's
+       M1 to M5 wiring between partitions
+   * - Hub
+     - 56.8 um
+     - the width left by the west block, the partitions and the channels,
+       less one site that absorbs the track snap of the partitions
+   * - Pipe pins
+     - 760 pins over 146 um
+     - four M5 tracks (0.192 um) a pin, centred on the middle of the hub
+   * - L2 band in the codec
+     - 13.5 um
+     - 50 rows along the south edge for the registers of the 1,170 L2 pins
+
+The plan gave the hub 35 um and the channels up to 12 um. With the trial
+netlists the top's own logic is 22,400 cells and 3,600 um2 with scan, twice
+the plan's 12,000, and a 35 um hub next to 11 um channels left it to spread
+along the channels and the strips above the partitions. The channels are
+therefore cut to 4 um and the hub widened to take the difference.
+
+Utilization
+-----------
+
+Utilization counts cells, tap cells and SRAMs over the core. The
+starting figure is taken on the floorplan database after the scan flop swap,
+the placed figure after timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells in the netlist
+     - Plan's estimate
+     - Starting utilization
+     - Plan
+     - Placed
+   * - Bank
+     - 32,084
+     - 22,000
+     - 67.3%
+     - 50%
+     - 69.1%
+   * - Codec
+     - 34,574
+     - 20,000
+     - 66.9%
+     - 46%
+     - 69.6%
+
+Both partitions are half again their estimates (the plan's section Size at
+first synthesis gives the causes), and the outlines were kept. Held to the
+planned utilizations they would need cores of 17,090 um2 (a bank 142 um wide)
+and 22,850 um2 (a codec 190 um wide), and the row of partitions would no
+longer fit the 645 um die. The misses stand in the pending list. Global
+routing of the placed bank overflows on one gcell edge and of the placed
+codec on 21.
+
+Bank
+----
+
+.. image:: bank_place.png
+   :alt: placed bank, north at the top
+
+The SRAMs of each plane stand in two columns at the west and east core
+edges, depth above stencil, flush with the north core edge. The even quad
+column is in the west column and the odd one in the east column. SRAM pins
+are all on the macro's west edge, so the west column is mirrored (MY) and
+both columns face the 69.5 um of logic between them. The SRAMs block M1 to
+M4; a wire leaves a column only over its inner edge or on M5.
+
+All 896 bank pins stand on the north edge, on M5, over the logic between the
+columns and 1 um clear of them: 67.5 um and 1,406 tracks, so the pin
+placer may use neighbouring tracks. The pin placer orders them by
+the first placement. The banks are not mirrored at the top.
+
+Codec
+-----
+
+.. image:: codec_place.png
+   :alt: placed codec, north at the top
+
+The L2 registers stand in a band of 13.5 um along the south edge. Above it
+the staging SRAMs stand in columns like the bank's: stage 0 and stage 2 at
+the west edge, stage 1 at the east edge, all facing the logic between them,
+and the tile-state SRAM above stage 1. The staging SRAMs are flipped upside
+down (R180 in the west column, MX in the east), so their write data pins,
+which take the L2 read data, lie low near the band, and their read data
+pins, which feed the fill bus, lie high.
+
+A first floorplan put all three staging SRAMs in one row along the south
+edge, two of them facing one channel. Global routing of that placement found
+26% of the codec above capacity at the channel, where the 512 read data
+pins of two SRAMs left on the same 12 um of height. With the columns, and the 1,170 L2
+pins kept between the middles of the two south SRAMs (96.6 um, 2,012 tracks),
+global routing overflows on 21 gcell edges.
+
+Top
+---
+
+The partitions stand in the plan's order, all in R0, centred in the core's
+height. The top has rows in the west block, the hub and the channels only:
+rows in the 3.5 um strips above and below the partitions drew the hub's
+logic out along the die, towards each bank's pins.
+
+Quad and result pins are grouped by pipe, pipe 0 westmost, each pipe's 177
+quad pins followed by its 13 result pins. ``clk`` and ``rst_n`` take two
+free tracks between pipe pins nearest the middle of the die. Each L2 pin
+stands on the south edge straight under the codec pin it connects to, and
+the top buffers no port, so the link runs on M5 from pin to pin. The pin
+placer puts AHB-Lite, ``hclk``, ``hreset_n`` and scan on the west edge.
+
+The scoreboard keeps spare room for the engineering changes. After global
+placement, the box between the 10th and 90th percentiles of the positions
+of the scoreboard's cells in the hub gets a placement density limit of 50%, and an incremental placement
+spreads them; the limit is lifted before legalization, which takes the tap
+cells under it for misplaced. The box is kept on the database for the
+floorplan check.
+
+The long buses cross the partitions on M6 and M7 only: the crossbar's
+quads from the hub to each bank's north pins, the fill bus from the codec's
+north pins to all four banks, and the writeback bus back to the codec. The
+flow's wire estimate is therefore set to M6 and M7 at the top.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width / pitch (um)
+     - Role
+   * - Partitions
+     - M1, M2
+     - 0.018, every row
+     - rails
+   * -
+     - M3, M4
+     - 0.090 and 0.120 / 10.8
+     - straps over the logic
+   * -
+     - M5
+     - 0.120 / 5.4
+     - straps over the whole partition, SRAMs included, and its supply pins
+   * - Top
+     - M1, M2
+     - 0.018, every row
+     - rails of the top's rows
+   * -
+     - M5
+     - 0.120 / 5.4
+     - straps over the top's rows, stopped at the partitions
+   * -
+     - M6
+     - 0.288 / 10.8
+     - straps over the whole die, joined to the partitions' M5 pins
+   * -
+     - M7
+     - 0.544 / 10.8
+     - straps over the whole die and the top's supply pins
+
+The M5 straps cross each SRAM and drop onto its M4 supply pins. The top's M6
+straps have twice the pitch of the M5 straps because M6 carries the buses
+over the partitions. The vias between M5 and M6 and between M6 and M7
+use a cut pitch of 0.34 by 0.08 um, because the default arrays break the
+cut spacing rule above M6.
+
+Scan
+----
+
+After the floorplan, every DFFHQN flop is replaced by the SDFH of the same
+drive and threshold, with its scan enable on ``scan_en``; clock gates keep
+their enable on ``scan_en`` as the RTL wires it, and the reset
+synchronizers' flops, which have an asynchronous reset, stay out. After the
+timing-driven global placement, the flops are stitched by location. The
+flops of one chain's clock are shared among its chains by position along
+the entry edge (north for the partitions, west for the top), and each chain
+runs out from its edge in bands and comes back, so that both ends lie near
+the scan pins. No chain ends on a synchronizer's first stage. ``scan_out``
+is taken from its tie in the RTL and driven by the chain's last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+   * - Bank
+     - 0, 1
+     - ``clk``
+     - 3,479 each
+   * - Codec
+     - 0, 1
+     - ``clk``
+     - 4,273 each
+   * - Top
+     - 10
+     - ``clk``
+     - 5,340
+   * - Top
+     - 11
+     - ``hclk``
+     - 98
+
+SDFH has only an inverted output, so every flop inverts the shifted bit. A
+bit shifted in reaches ``scan_out`` inverted once for every flop it passed.
+The order of each chain is written to ``scan_chains.txt`` among the flow's
+results, one flop a line from ``scan_in``, for the shift simulation.
+
+Placed timing
+-------------
+
+Timing is taken after placement and timing repair, at the slow corner with
+ideal clocks, the functional constraints (5% derate, 10% on the SRAMs'
+typical views, 30 ps setup uncertainty) and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - Bank
+     - +46.6
+     - 0
+     - +3.1
+   * - Codec
+     - +53.8
+     - 0
+     - +2.4
+   * - Top
+     - -217.7
+     - -8,588
+     - +3.2
+
+The top's worst paths are the functional timing of the scan ports of the
+far partitions (``scan_out[5]`` from bank 2, 600 um from the west edge), and,
+without them (-191.6 ps, -7,786 ps), paths from bank 3 over 300 um of wire
+into logic in the hub: the scoreboard's park and link updates (up to eight
+levels after the wire), the return path's arbitration (13 levels) and the
+writeback bus's sender select, and the slot usage counters from
+``quad_state`` (15 levels after a 400 ps input budget). Each needs a
+register at the hub side of its wire.
+
+Checks
+------
+
+``make check-floorplan-LEVEL`` holds the floorplan and the placed level to
+this document and to the specification's routing layers: starting
+utilization against the level's figure, macros fixed inside the core with
+their pins facing logic (at the top: partitions not mirrored), supply pins
+on the top supply layer, no cell in a macro's halo, the scoreboard's spare
+room, every pin on its edge and at most on the top layer (bank pins also
+between the SRAM columns), each scan chain traced from ``scan_in`` to
+``scan_out`` through buffers on one clock, every scan flop on a chain, no
+chain ending on a synchronizer's first stage, and the scan enable reaching
+every scan flop through a buffer tree of fanout 64 at most. A miss named in
+the pending list is shown as open. ``make check-floorplan-case`` runs the
+bank's check on a copy of its settings that routes up to M7; the check fails
+there with::
+
+    FAIL routing_layers: signal routing up to M7, specification's top layer M5
+
+``make place-LEVEL`` fails on an unconstrained endpoint, a constraint that
+matches nothing (the level's constraints are read again with each object
+query counting empty answers), a macro that is not fixed, outside the
+core, off the manufacturing grid or overlapping another, a placement fault
+and an unconnected supply pin or grid. At the top, the partitions' ``rst_n``
+pins are allowed as unconstrained: their views check the reset as setup and
+hold where the flat design has a recovery check, and the constraints cut the
+reset's hold side. Each of these faults was seen to stop the flow once while
+the scripts were written: unconstrained endpoints on 3,654 scan enable pins
+with constraints that cut ``scan_en``, a macro outside the core where
+``place_macro`` had moved the depth SRAMs 0.036 um above it, and two
+unmatched constraints from a constraints file naming a missing port and pin.
