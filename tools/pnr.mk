@@ -81,7 +81,7 @@ $(eval $(call pnr_stage,$(1),3_6_place_repair_timing,$(call pnr_results,$(1))/3_
 # timing, area and the flow's own failures of the placed level
 $(call pnr_dir,$(1))/place_report.txt: $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(CURDIR)/flow/scripts/report_place.tcl
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
-		PLACE_REPORT=$$@.new SYNTH_LOG=$(call pnr_dir,$(1))/logs/1_synth.log
+		PLACE_REPORT=$$@.new
 	mv $$@.new $$@
 
 # views of a placed partition for the top: abstract and one Liberty a corner
