@@ -90,7 +90,8 @@ Checks
        ``ahb_hreadyout`` high and OKAY while ``hreset_n`` is low
    * - progress
      - no quad waits 6000 cycles for ``quad_ready``, no outstanding quad
-       waits 6000 cycles for any result, and a run ends within 400 us
+       waits 6000 cycles for any result (20000 in ``overtake``, whose
+       acknowledgements come late), and a run ends within 400 us
 
 The L2 slice gives eight read and eight write credits by default, starting
 in the fourth ``clk`` cycle after ``rst_n`` rises, and returns one for each
