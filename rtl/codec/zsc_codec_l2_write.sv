@@ -100,10 +100,8 @@ module zsc_codec_l2_write
   assign slope_x = serve_data[63:32] - anchor;
   assign slope_y = serve_data[95:64] - anchor;
 
-  always_comb begin
-    meta_strobes = '0;
-    meta_strobes[2 * meta_write_group +: 2] = 2'b11;
-  end
+  // two bytes of eight tiles, as a shift so every reader maps it alike
+  assign meta_strobes = 64'h3 << {meta_write_group, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
