@@ -24,4 +24,6 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 
 # port buffers strong enough to drive the top's wires to its nearest rows
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_R
+
+# reports: the flow's own metrics are left out, the placement report is ours
 export SKIP_REPORT_METRICS = 1
