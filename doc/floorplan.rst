@@ -165,7 +165,14 @@ floorplan check.
 The long buses cross the partitions on M6 and M7 only: the crossbar's
 quads from the hub to each bank's north pins, the fill bus from the codec's
 north pins to all four banks, and the writeback bus back to the codec. The
-flow's wire estimate is therefore set to M6 and M7 at the top.
+flow's wire estimate is therefore set to M6 and M7 at the top. Every
+partition pin is registered inside its partition, so the top's registers
+end the wires. The fill bus register stands at the hub's east side next to
+the codec and drives one broadcast net a bit to all four banks; the
+writeback bus's select and register stand in the middle of the hub; the
+crossbar's output registers move towards their bank, those of bank 0 as far
+as the west block, since each gets 60% of the period on the bank's side and
+the whole period on the hub's.
 
 Power grid
 ----------
