@@ -128,11 +128,12 @@ module zsc_codec_tile_state
   assign victim_hit = victim_valid_q && victim_tag_q == op_tag_q && victim_index_q == index_q;
   assign occupant_dirty = valid_q[index_q] && dirty_q[index_q];
 
-  // state change
+  // state change; a mask and shift, since a variable part-select on the left
+  // comes out of the netlist writer as a select that simulates to zero
   always_comb begin
     new_states = states_q;
     if (update_q) begin
-      new_states[2 * op_position_q +: 2] = op_state_q;
+      new_states = (states_q & ~(16'h3 << {op_position_q, 1'b0})) | (16'(op_state_q) << {op_position_q, 1'b0});
     end
   end
 
