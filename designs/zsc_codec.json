@@ -79,7 +79,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=evictions",
+      "+test=formats",
+      "+test=wait_queue",
+      "+test=credits",
+      "+test=overtake",
+      "+test=window",
+      "+test=sharing",
+      "+test=commands",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset"
     ],
     "instance": "dut.u_codec"
   },
