@@ -274,6 +274,47 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
     result [expr { $outside == 0 }] pins_between_macros "$outside pins over the sram columns"
   }
 
+  # quad and result pins in pipe order, pipe 0 westmost, two M5 tracks
+  # apart or more
+  if { [setting PIPE_PINS 0] } {
+    set widths [dict create]
+    foreach bterm [$block getBTerms] {
+      if { [regexp {^((quad|result)_\w+)\[(\d+)\]$} [$bterm getName] -> bus - bit] } {
+        dict incr widths $bus
+      }
+    }
+    set west_of {}
+    set east_of {}
+    set xs {}
+    foreach bterm [$block getBTerms] {
+      if { ![regexp {^((quad|result)_\w+)\[(\d+)\]$} [$bterm getName] -> bus - bit] } {
+        continue
+      }
+      set pipe [expr { $bit / ([dict get $widths $bus] / 4) }]
+      set box [$bterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend xs $x
+      if { ![dict exists $west_of $pipe] || $x < [dict get $west_of $pipe] } { dict set west_of $pipe $x }
+      if { ![dict exists $east_of $pipe] || $x > [dict get $east_of $pipe] } { dict set east_of $pipe $x }
+    }
+    set ordered 1
+    for { set pipe 0 } { $pipe < 3 } { incr pipe } {
+      if { [dict get $east_of $pipe] >= [dict get $west_of [expr { $pipe + 1 }]] } {
+        set ordered 0
+      }
+    }
+    set xs [lsort -integer $xs]
+    set closest [expr { [lindex $xs end] - [lindex $xs 0] }]
+    for { set i 1 } { $i < [llength $xs] } { incr i } {
+      set closest [expr { min($closest, [lindex $xs $i] - [lindex $xs [expr { $i - 1 }]]) }]
+    }
+    set span [expr { ([lindex $xs end] - [lindex $xs 0]) / double($units) }]
+    set pitch [expr { $closest / double($units) }]
+    result [expr { $ordered && $pitch >= 2 * 0.048 }] pipe_pins \
+      [format "%d pins in %s pipe order over %.1f um, %.3f um apart at least" [llength $xs] \
+        [expr { $ordered ? "their" : "no" }] $span $pitch]
+  }
+
   # scan chains: followed from each scan_in through buffers and inverters
   # to scan_out, one clock each, every scan flop on exactly one chain
   set seen [dict create]

@@ -38,6 +38,7 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 10:clk 11:hclk
 export SCAN_ENTRY_EDGE = west
 export PIN_SIDES = quad_*:north result_*:north clk:north rst_n:north l2_*:south *:west
+export PIPE_PINS = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
