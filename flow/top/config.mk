@@ -25,11 +25,8 @@ export CHANNEL_WIDTH = 4
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/partitions.tcl
 export MACRO_ORIENTATION = R0
 export MACRO_ROWS_HALO_X = 1.0
-
-# no rows in the thin strips above and below the partitions, so that the
-# top's logic gathers in the west block, the hub and the channels instead of
-# thinning out along the die
-export MACRO_ROWS_HALO_Y = 4.0
+export MACRO_ROWS_HALO_Y = 1.0
+export STRIP_DENSITY = 10
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
@@ -43,7 +40,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/after_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/scoreboard_room_release.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/lift_density_limits.tcl
 export SCOREBOARD_DENSITY = 50
 export PLACE_DENSITY = 0.60
 

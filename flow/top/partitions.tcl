@@ -50,3 +50,15 @@ foreach name $order {
   set x [expr { $x + [$master getWidth] / double($units) + [dict get $after $name] }]
 }
 
+
+# The strips above and below the partitions keep rows for repeaters next to
+# the partitions' pins, but a low density limit through global placement
+# keeps the hub's logic from thinning out along them.
+set strip_density $::env(STRIP_DENSITY)
+foreach name $order {
+  set box [[find_partition $name] getBBox]
+  foreach { y_low y_high } [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
+    create_blockage -region [list [expr { [$box xMin] / double($units) }] [expr { $y_low / double($units) }] \
+      [expr { [$box xMax] / double($units) }] [expr { $y_high / double($units) }]] -max_density $strip_density
+  }
+}
