@@ -144,9 +144,13 @@ Top
 ---
 
 The partitions stand in the plan's order, all in R0, centred in the core's
-height. The top has rows in the west block, the hub and the channels only:
-rows in the 3.5 um strips above and below the partitions drew the hub's
-logic out along the die, towards each bank's pins.
+height. The 3.5 um strips above and below the partitions keep their rows for
+repeaters next to the partitions' pins, but hold a density limit of 10%
+through global placement: without it the hub's logic thinned out along the
+strips towards each bank's pins, and without the rows the first repeater of
+a partition's output stood up to 90 um away in a channel. The limit is lifted
+before legalization with the scoreboard's. Of the 10,200 cells in the strips
+after placement, 9,400 are buffers and inverters.
 
 Quad and result pins are grouped by pipe, pipe 0 westmost, each pipe's 177
 quad pins followed by its 13 result pins. ``clk`` and ``rst_n`` take two
@@ -285,18 +289,16 @@ typical views, 30 ps setup uncertainty) and placement parasitics.
      - 0
      - +2.4
    * - Top
-     - -217.7
-     - -8,588
+     - +34.7
+     - 0
      - +3.2
 
-The top's worst paths are the functional timing of the scan ports of the
-far partitions (``scan_out[5]`` from bank 2, 600 um from the west edge), and,
-without them (-191.6 ps, -7,786 ps), paths from bank 3 over 300 um of wire
-into logic in the hub: the scoreboard's park and link updates (up to eight
-levels after the wire), the return path's arbitration (13 levels) and the
-writeback bus's sender select, and the slot usage counters from
-``quad_state`` (15 levels after a 400 ps input budget). Each needs a
-register at the hub side of its wire.
+The top's worst path is the functional timing of a scan port of a far
+partition (``scan_out[6]`` from bank 3, 600 um from the west edge, through
+eight repeaters). The worst register paths are the slot usage counters
+from ``quad_state`` (+48.3 ps, 15 levels after the 400 ps input budget) and
+the scoreboard's eviction reply from bank 3 (+59.7 ps). Clock skew and
+the tree's own delays are still to come.
 
 Checks
 ------

@@ -37,12 +37,12 @@ judge the floorplans; it is not part of the placement targets.
      - 41,575
    * - Top
      - placed, repaired
-     - -217.7
-     - -8,588
+     - +34.7
+     - 0
      - +3.2
      - not run
-     - 88.4% (with partitions)
-     - 41,499
+     - 88.1% (with partitions)
+     - 42,449
 
 Codec floorplan
 ---------------
@@ -91,7 +91,7 @@ removed it.
 Top
 ---
 
-The top went through six placements. The first followed the plan's widths
+The top went through eight placements. The first followed the plan's widths
 (35 um hub, 11.2 um channels) with rows everywhere, and stitched the scan
 chains after the first placement, which the flow makes with the pins
 floating.
@@ -132,6 +132,11 @@ floating.
      - the scoreboard's spare room taken from its cells in the hub only
      - -218
      - -8,588
+   * - H
+     - rows in the strips again, under a 10% density limit through global
+       placement
+     - +34.7
+     - 0
 
 In run A the worst path ran from pipe 0's head register to pipe 3's second
 register through 50 buffers: the hub's logic had spread along the thin
@@ -155,8 +160,9 @@ costing 120 to 170 ps each at the platform's average wire values. Those
 wires can only run on M6 and M7, whose resistance is about a third of the
 average, and run F estimated them so.
 
-The remaining misses are logic depth after a long wire, not placement. From
-the top's placed database, with the scan ports cut (-191.6 ps, -7,786 ps):
+Run G's misses were paths from bank 3 over 300 um into the hub, with logic
+after the wire. From its placed database, with the scan ports cut (-191.6 ps,
+-7,786 ps):
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +192,10 @@ the top's placed database, with the scan ports cut (-191.6 ps, -7,786 ps):
      - -5
      - 12
 
-The functional paths of the scan ports miss by up to 218 ps: ``scan_out[5]``
-is driven from bank 2, 600 um from the west edge, within the 500 ps output
-budget of the functional constraints.
+In each, the first segment from the bank's pin was the longest: 241 ps to
+the pin and 214 ps for the next two segments on the scoreboard path, because
+the nearest rows lay in a channel up to 90 um away. Run H gave the strips
+their rows back for repeaters and kept the logic out of them with a density
+limit through global placement. All paths then met: the worst, the
+functional timing of ``scan_out[6]`` from bank 3, by 34.7 ps, and the worst
+register path, ``quad_state`` into ``u_slot_usage.count_q``, by 48.3 ps.
