@@ -73,7 +73,7 @@ $(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_f
 $(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
 $(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl)))
 $(eval $(call pnr_stage,$(1),3_4_place_resized,$(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/2_floorplan.sdc))
-$(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/scoreboard_room_release.tcl),do-3_place.sdc))
+$(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/lift_density_limits.tcl),do-3_place.sdc))
 
 # timing repair of the placed level, which the clock tree step takes on
 $(eval $(call pnr_stage,$(1),3_6_place_repair_timing,$(call pnr_results,$(1))/3_5_place_dp.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/dont_use.tcl,&& cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.odb))
