@@ -179,6 +179,28 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
     result $clear macro_orientation "$name has its pins on the $side side, facing logic"
   }
 
+  # M5 straps of both supplies across every SRAM
+  foreach inst [macros] {
+    if { [setting MACRO_ORIENTATION facing] == "R0" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set straps {}
+    foreach net {VDD VSS} {
+      set count 0
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+          if { ![$wire isVia] && [[$wire getTechLayer] getName] == "M5" && [overlaps $box [$wire getBox]] } {
+            incr count
+          }
+        }
+      }
+      lappend straps $count
+    }
+    result [expr { [tcl::mathfunc::min {*}$straps] >= 2 }] sram_straps \
+      "[$inst getName] crossed by [lindex $straps 0] VDD and [lindex $straps 1] VSS M5 straps"
+  }
+
   # supply pins on the specification's top supply layer
   set supply_layer [limit top_supply_layer]
   foreach net {VDD VSS} {
