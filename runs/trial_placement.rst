@@ -199,3 +199,33 @@ their rows back for repeaters and kept the logic out of them with a density
 limit through global placement. All paths then met: the worst, the
 functional timing of ``scan_out[6]`` from bank 3, by 34.7 ps, and the worst
 register path, ``quad_state`` into ``u_slot_usage.count_q``, by 48.3 ps.
+
+Global routing of the placed top, run once to see what routing will face,
+does not close. With run H's placement about a third of the die (34.5%) asks
+for more tracks than detailed routing can fill, up to 6.8 times at the
+codec's north-west corner, where the buses from the hub to banks 2 and 3 and
+the codec's own north pins meet the pipe pins above the codec. Placed again
+without rows in the strips (run G's settings), the corner is still the
+tightest spot (2.6 times) and 40.7% of the die is over, with fewer
+overflowing tracks (185,163 against 650,261) but 18% more wire. The
+horizontal demand over the codec is the congestion that the plan expected;
+the router's lines are in the tools' log excerpts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top placement
+     - Setup WNS (ps)
+     - Die above capacity
+     - Overflowing tracks
+     - Tightest spot
+   * - G, no rows in the strips
+     - -218
+     - 40.7%
+     - 185,163
+     - 263%
+   * - H, strip rows under a density limit
+     - +34.7
+     - 34.5%
+     - 650,261
+     - 681%
