@@ -178,6 +178,43 @@ crossbar's output registers move towards their bank, those of bank 0 as far
 as the west block, since each gets 60% of the period on the bank's side and
 the whole period on the hub's.
 
+Buses over the partitions
+-------------------------
+
+Over a partition the top has only M6 for horizontal wires: 1,906 tracks in
+its 122 um, about 1,780 after the M6 straps. The placed top needs these
+crossings, counted as the nets whose pins lie on both sides of each
+partition's middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition crossed
+     - Nets
+     - Share of the M6 tracks left by the straps
+   * - Bank 0
+     - 881
+     - 49%
+   * - Bank 1
+     - 1,168
+     - 66%
+   * - Codec
+     - 1,607
+     - 90%
+   * - Bank 2
+     - 1,153
+     - 65%
+   * - Bank 3
+     - 428
+     - 24%
+
+The codec carries the crossbar's quads to banks 2 and 3 (352 nets), their
+writeback data to the select in the hub (564), the fill bus (266), the
+scoreboard messages (140) and the rest, and global routing of the placed top
+does not close there (see the trial placement record). A select of the
+writeback data for banks 2 and 3 east of the codec would take 282 nets off
+that cut.
+
 Power grid
 ----------
 
