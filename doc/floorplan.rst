@@ -1,13 +1,13 @@
 Floorplan
 =========
 
-The die is 645 x 130 um. From west to east it holds the west block, bank 0,
-bank 1, the hub, the codec, bank 2 and bank 3. The banks and the codec are
-hardened partitions, placed at the top from the abstracts and timing views
-of their placed layouts. The top's own logic stands in the west block and
-the hub. Quad and result pins are on the north edge, the L2 link on the
-south edge under the codec, and AHB-Lite, the fabric clock and reset, and
-scan on the west edge.
+The die is about 713 x 150 um, near the plan's 5:1. From west to east it
+holds the west block, bank 0, bank 1, the hub, the codec, bank 2 and bank 3.
+The banks and the codec are hardened partitions, placed at the top from the
+abstracts and timing views of their routed layouts. The top's own logic
+stands in the west block and the hub. Quad and result pins are on the north
+edge, the L2 link on the south edge under the codec, and AHB-Lite, the
+fabric clock and reset, and scan on the west edge.
 
 .. image:: top_place.png
    :alt: placed top level, west at the left
@@ -15,54 +15,85 @@ scan on the west edge.
 Main sizes
 ----------
 
+Every size is worked out by the floorplan step from the netlist and the
+settings below, so it follows the netlist as synthesis changes it. A
+partition's core is as wide as its cells, with each flop counted as the scan
+flop that replaces it, and its SRAMs need at the specification's starting
+utilization, in whole rows of the partition height. The top's die holds the
+partitions in one row, the channels between them, and rows for the top's own
+cells.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Setting
      - Value
      - Derivation
-   * - Die
-     - 645 x 130 um
-     - the plan's outline; the core is inset by 0.54 um (two rows) on every
-       side, which leaves 643.9 x 129.1 um
-   * - Bank
-     - 106 x 122 um
-     - the plan's 22,000 cells at about 0.13 um2 each (2,900 um2) and the four
-       SRAMs (3,531 um2) fill 50% of a 12,690 um2 core
-   * - Codec
-     - 131 x 122 um
-     - 20,000 cells (2,600 um2) and the four SRAMs (4,756 um2) fill 46% of a
-       15,820 um2 core
    * - Partition height
-     - 122 um
-     - a 256x128 SRAM (84 um) and a 128x64 (21.6 um) stacked with a 1.08 um
-       gap, and rows under them; 3.5 um of the die's height stays free above
-       and below for the top's pins
-   * - West block
-     - 20 um
-     - the plan's width; holds the AHB-Lite slave, the register bridge and
-       register file, and the reset synchronizers
+     - 142 um
+     - 521 rows, 140.67 um of core
+     - the codec carries the most nets across it at the top on M6, the only
+       horizontal layer over a partition: 1,607 nets in the trial placement
+       and 1,325 once banks 2 and 3 are selected east of it. 142 um gives
+       2,219 M6 tracks, about 2,070 after the top's straps, so the codec's
+       share is 64%, near that of the busiest bank (66% of 1,780 tracks at
+       the plan's 122 um)
+   * - Bank
+     - 50% at the start
+     - 122.04 x 142 um
+     - 32,084 cells with scan flops and the four SRAMs, 8,506 um2, over a core
+       of 120.96 x 140.67 um
+   * - Codec
+     - 46% at the start
+     - 162.81 x 142 um
+     - 34,574 cells with scan flops and the four SRAMs, 10,463 um2, over a core
+       of 161.73 x 140.67 um
+   * - Strips
+     - 3.5 um
+     - 552 rows, 149.04 um of core
+     - above and below the partitions, for the top's pins and the repeaters
+       next to the partitions' pins; the die is the core and two rows on
+       every side
+   * - West block and hub
+     - 50% at the start
+     - 8.80 and 39.85 um
+     - the top's own 3,626 um2 with scan flops over rows of the core's height;
+       the west block takes the share of the register area that its modules
+       hold (18%): the AHB-Lite slave, the register bridge and register file,
+       and the reset synchronizers
    * - Channels
      - 4 um
+     - 4 um
      - plain channels between bank 0 and bank 1, the codec and bank 2, and
-       bank 2 and bank 3; they carry no logic, only repeaters and the top's
-       M1 to M5 wiring between partitions
-   * - Hub
-     - 56.8 um
-     - the width left by the west block, the partitions and the channels,
-       less one site that absorbs the track snap of the partitions
+       bank 2 and bank 3; they carry repeaters and the top's M1 to M5 wiring
+       between partitions
+   * - Die
+     -
+     - 712.8 x 150.12 um (4.75:1)
+     - the sum of the above, and one site that absorbs the track snap of the
+       partitions
    * - Pipe pins
+     -
      - 760 pins over 146 um
      - four M5 tracks (0.192 um) a pin, centred on the middle of the hub
    * - L2 band in the codec
+     -
      - 13.5 um
      - 50 rows along the south edge for the registers of the 1,170 L2 pins
 
-The plan gave the hub 35 um and the channels up to 12 um. With the trial
-netlists the top's own logic is 22,400 cells and 3,600 um2 with scan, twice
-the plan's 12,000, and a 35 um hub next to 11 um channels left it to spread
-along the channels and the strips above the partitions. The channels are
-therefore cut to 4 um and the hub widened to take the difference.
+The plan's outlines (banks 106 x 122 um, codec 131 x 122 um, a 645 x 130 um
+die) rest on the first estimates of 22,000 cells a bank and 20,000 for the
+codec. Synthesis gives half again as many (the plan's section Size at first
+synthesis gives the causes), and on the plan's outlines the partitions
+started at 67% and the placed codec's global routing overflowed. The
+outlines were therefore derived again from the netlists at the
+specification's utilizations, and the die grew with them. The plan gave the
+hub 35 um and the channels up to 12 um. The top's own logic is 22,400 cells
+and 3,600 um2 with scan, twice the plan's 12,000, and in the trial placement
+a 35 um hub next to 11 um channels left it to spread along the channels and
+the strips above the partitions, so the channels stay at 4 um and the hub
+is sized from the cells.
 
 Utilization
 -----------
@@ -83,23 +114,23 @@ the placed figure after timing repair.
    * - Bank
      - 32,084
      - 22,000
-     - 67.3%
+     - 50.3%
      - 50%
-     - 69.1%
+     - 51.8%
    * - Codec
      - 34,574
      - 20,000
-     - 66.9%
+     - 46.3%
      - 46%
-     - 69.6%
+     - 48.3%
 
-Both partitions are half again their estimates (the plan's section Size at
-first synthesis gives the causes), and the outlines were kept. Held to the
-planned utilizations they would need cores of 17,090 um2 (a bank 142 um wide)
-and 22,850 um2 (a codec 190 um wide), and the row of partitions would no
-longer fit the 645 um die. The misses stand in the pending list. Global
-routing of the placed bank overflows on one gcell edge and of the placed
-codec on 21.
+Global routing of the placed partitions, run once to judge the outlines
+before the clock tree, found no overflow in the bank and 3 gcell edges in
+the codec, against 1 and 21 on the plan's outlines. Both needed a lower
+placement density than before, since the cells now have room to spread: at
+the earlier densities (0.55 in the bank, 0.70 in the codec) the logic
+clumped in the middle of the bank (15 edges) and at the read data pins of
+the codec's upper west SRAM (407 edges).
 
 Bank
 ----
@@ -111,11 +142,11 @@ The SRAMs of each plane stand in two columns at the west and east core
 edges, depth above stencil, flush with the north core edge. The even quad
 column is in the west column and the odd one in the east column. SRAM pins
 are all on the macro's west edge, so the west column is mirrored (MY) and
-both columns face the 69.5 um of logic between them. The SRAMs block M1 to
+both columns face the 87.5 um of logic between them. The SRAMs block M1 to
 M4; a wire leaves a column only over its inner edge or on M5.
 
 All 896 bank pins stand on the north edge, on M5, over the logic between the
-columns and 1 um clear of them: 67.5 um and 1,406 tracks, so the pin
+columns and 1 um clear of them: 85.5 um and 1,781 tracks, so the pin
 placer may use neighbouring tracks. The pin placer orders them by
 the first placement. The banks are not mirrored at the top.
 
@@ -137,8 +168,9 @@ A first floorplan put all three staging SRAMs in one row along the south
 edge, two of them facing one channel. Global routing of that placement found
 26% of the codec above capacity at the channel, where the 512 read data
 pins of two SRAMs left on the same 12 um of height. With the columns, and the 1,170 L2
-pins kept between the middles of the two south SRAMs (96.6 um, 2,012 tracks),
-global routing overflows on 21 gcell edges.
+pins kept between the middles of the two south SRAMs (128.5 um, 2,677 tracks
+at the present width), global routing overflowed on 21 gcell edges on the
+plan's outline and on 3 on the present one.
 
 Top
 ---

@@ -12,7 +12,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIB_FILES)
 export ADDITIONAL_LIBS = $(SLOW_MACRO_LIB_FILES)
 
-# floorplan
+# floorplan; the partitions stand in one row at the top, all of one height
+export PARTITION_HEIGHT = 142
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

@@ -16,8 +16,8 @@ FAST_MACRO_LIB_FILES = $(SLOW_MACRO_LIB_FILES)
 
 # floorplan
 export START_UTILIZATION = 50
-export DIE_AREA = 0 0 106 122
-export CORE_AREA = 0.54 0.54 105.462 121.5
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/partition_outline.tcl
+export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bank/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -33,4 +33,4 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/bank/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45

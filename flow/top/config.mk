@@ -18,9 +18,11 @@ FAST_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/pnr/views/zsc_bank_fast.lib \
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top/wire_rc.tcl
 
 # floorplan
-export DIE_AREA = 0 0 645 130
-export CORE_AREA = 0.54 0.54 644.436 129.6
-export WEST_BLOCK_WIDTH = 20
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top/outline.tcl
+export CORE_MARGIN = 0.54
+export STRIP_HEIGHT = 3.5
+export LOGIC_UTILIZATION = 50
+export WEST_BLOCK_MODULES = u_regfile u_reg_bridge u_ahb_slave u_fabric_reset u_core_reset
 export CHANNEL_WIDTH = 4
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/partitions.tcl
 export MACRO_ORIENTATION = R0

@@ -34,14 +34,15 @@ if { $channel > 12 } {
 # place_macro may move a block east by up to a track to put its pins on
 # tracks, so the hub is cut to whole sites with one site to spare
 set site 0.054
-set hub [expr { $core_east - $core_west - $::env(WEST_BLOCK_WIDTH) - $partitions_width - 3 * $channel }]
+set west_block [[odb::dbStringProperty_find $block west_block_width] getValue]
+set hub [expr { $core_east - $core_west - $west_block - $partitions_width - 3 * $channel }]
 set hub [expr { $site * (floor($hub / $site) - 1) }]
 utl::info FLW 905 "channels between partitions $channel um, hub $hub um"
 
 # what follows each partition on its east side
 set after [dict create u_bank0 $channel u_bank1 $hub u_codec $channel u_bank2 $channel u_bank3 0]
 
-set x [expr { $core_west + $::env(WEST_BLOCK_WIDTH) }]
+set x [expr { $core_west + $west_block }]
 foreach name $order {
   set master [[find_partition $name] getMaster]
   set height [expr { [$master getHeight] / double($units) }]
