@@ -10,7 +10,12 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIB_FILES)
+# the typical corner serves only the views of the partitions
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIB_FILES)
 export ADDITIONAL_LIBS = $(SLOW_MACRO_LIB_FILES)
+
+# every stage's wire estimate
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/partition_wire_rc.tcl
 
 # floorplan; the partitions stand in one row at the top, all of one height
 export PARTITION_HEIGHT = 142

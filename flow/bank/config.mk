@@ -13,6 +13,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 SLOW_MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 FAST_MACRO_LIB_FILES = $(SLOW_MACRO_LIB_FILES)
+TYPICAL_MACRO_LIB_FILES = $(SLOW_MACRO_LIB_FILES)
 
 # floorplan
 export START_UTILIZATION = 50
@@ -34,3 +35,5 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.45
+
+include $(FLOW_DIR)/route.mk

@@ -6,13 +6,15 @@ export DESIGN_NICKNAME = top
 export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/zsc_top.func.sdc
 
-# partitions, from the views of their placed layouts
-export ADDITIONAL_LEFS = $(PROJECT_BUILD)/bank/pnr/views/zsc_bank.lef \
-                         $(PROJECT_BUILD)/codec/pnr/views/zsc_codec.lef
-SLOW_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/pnr/views/zsc_bank_slow.lib \
-                       $(PROJECT_BUILD)/codec/pnr/views/zsc_codec_slow.lib
-FAST_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/pnr/views/zsc_bank_fast.lib \
-                       $(PROJECT_BUILD)/codec/pnr/views/zsc_codec_fast.lib
+# partitions, from the views of their routed layouts
+export ADDITIONAL_LEFS = $(PROJECT_BUILD)/bank/views/zsc_bank.lef \
+                         $(PROJECT_BUILD)/codec/views/zsc_codec.lef
+SLOW_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/views/zsc_bank_slow.lib \
+                       $(PROJECT_BUILD)/codec/views/zsc_codec_slow.lib
+FAST_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/views/zsc_bank_fast.lib \
+                       $(PROJECT_BUILD)/codec/views/zsc_codec_fast.lib
+TYPICAL_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/views/zsc_bank_typical.lib \
+                          $(PROJECT_BUILD)/codec/views/zsc_codec_typical.lib
 
 # every stage's wire estimate
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top/wire_rc.tcl
@@ -53,3 +55,5 @@ export DONT_BUFFER_PORTS = 1
 # flat design has its reset synchronizer's recovery check, and the reset's
 # hold side is cut by the constraints, so these pins read as unconstrained.
 export UNCONSTRAINED_ALLOWED = u_bank*/rst_n u_codec/rst_n
+
+include $(FLOW_DIR)/route.mk
