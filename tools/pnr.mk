@@ -13,15 +13,16 @@ codec_SDC ?= $(CURDIR)/constraints/zsc_codec.func.sdc
 top_NETLIST ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
 top_SDC ?= $(CURDIR)/constraints/zsc_top.func.sdc
 
-# the top places the partitions from the views of their placed layouts
-top_VIEWS = $(foreach level,bank codec,$(addprefix $(call pnr_dir,$(level))/views/zsc_$(level),.lef _slow.lib _fast.lib))
+# the top places the partitions from the views of their routed layouts
+top_VIEWS = $(foreach level,bank codec,$(addprefix $(PROJECT_BUILD)/$(level)/views/zsc_$(level),.lef _slow.lib _typical.lib _fast.lib))
 
 # scan flops stay free to be sized; flops without a scan twin are barred
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
 pnr_dir = $(PROJECT_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_dir,$(1))/results
-pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl)
+pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl) \
+	$(if $(filter top,$(1)),,$(CURDIR)/flow/scripts/partition_wire_rc.tcl)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -30,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
 	RESULTS_DIR=$(call pnr_results,$(1)) LOG_DIR=$(call pnr_dir,$(1))/logs \
 	REPORTS_DIR=$(call pnr_dir,$(1))/reports OBJECTS_DIR=$(call pnr_dir,$(1))/objects \
-	DONT_USE_CELLS='$(PNR_DONT_USE)'
+	DONT_USE_CELLS='$(PNR_DONT_USE)' LEVEL_SDC=$($(1)_SDC)
 
 .PHONY: FORCE
 FORCE:
@@ -65,7 +66,7 @@ $(call pnr_results,$(1))/1_2_yosys.sdc: FORCE
 	@cmp -s $($(1)_SDC) $$@ || cp $($(1)_SDC) $$@
 
 $(eval $(call pnr_stage,$(1),1_synth,$(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc $($(1)_VIEWS)))
-$(eval $(call pnr_stage,$(1),2_1_floorplan,$(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc,$(CURDIR)/flow/scripts/scan_swap.tcl,do-2_floorplan.sdc))
+$(eval $(call pnr_stage,$(1),2_1_floorplan,$(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc,$(CURDIR)/flow/scripts/scan_swap.tcl $(wildcard $(CURDIR)/flow/scripts/partition_outline.tcl $(CURDIR)/flow/$(1)/outline.tcl),do-2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),2_2_floorplan_macro,$(call pnr_results,$(1))/2_1_floorplan.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/macros.tcl $(CURDIR)/flow/$(1)/partitions.tcl)))
 $(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_floorplan_macro.odb $(call pnr_results,$(1))/2_1_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pdn.tcl $(CURDIR)/flow/scripts/pdn_*.tcl),do-2_floorplan))
@@ -78,30 +79,56 @@ $(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_res
 # timing repair of the placed level, which the clock tree step takes on
 $(eval $(call pnr_stage,$(1),3_6_place_repair_timing,$(call pnr_results,$(1))/3_5_place_dp.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/dont_use.tcl,&& cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.odb))
 
+# clock tree with timing repair after it, global and detailed routing with
+# antenna repair, filler cells, final database and GDS
+$(eval $(call pnr_stage,$(1),4_1_cts,$(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.sdc,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/sram_clocks_off.tcl $(CURDIR)/flow/scripts/post_cts.tcl,do-4_cts))
+$(eval $(call pnr_stage,$(1),5_1_grt,$(call pnr_results,$(1))/4_1_cts.odb,$(CURDIR)/flow/route.mk))
+$(eval $(call pnr_stage,$(1),5_2_route,$(call pnr_results,$(1))/5_1_grt.odb,$(CURDIR)/flow/route.mk,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb,$(CURDIR)/flow/route.mk,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_1_fill.odb
+	$$(call orfs,$(1)) do-gds
+
+# timing at both corners on the extracted wires, area and the router's counts
+$(call pnr_dir,$(1))/route_report.txt: $(call pnr_results,$(1))/6_1_fill.odb $(CURDIR)/flow/scripts/report_route.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_route.tcl RUN_LOG_NAME_STEM=report_route \
+		ROUTE_REPORT=$$@.new
+	mv $$@.new $$@
+
 # timing, area and the flow's own failures of the placed level
 $(call pnr_dir,$(1))/place_report.txt: $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(CURDIR)/flow/scripts/report_place.tcl
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 		PLACE_REPORT=$$@.new
 	mv $$@.new $$@
 
-# views of a placed partition for the top: abstract and one Liberty a corner
-$(call pnr_dir,$(1))/views/zsc_$(1).lef: $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(CURDIR)/flow/scripts/write_views.tcl
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_slow \
-		CORNERS=slow VIEW_DIR=$$(@D)
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_fast \
-		CORNERS=fast VIEW_DIR=$$(@D)
+# views of a routed partition for the top: abstract and one Liberty a
+# corner, each corner in a session of its own
+$(PROJECT_BUILD)/$(1)/views/zsc_$(1).lef: $(call pnr_results,$(1))/6_1_fill.odb $(CURDIR)/flow/scripts/write_views.tcl
+	$$(foreach corner,slow typical fast,$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+		RUN_LOG_NAME_STEM=write_views_$$(corner) CORNERS=$$(corner) VIEW_DIR=$$(@D) &&) true
 
-$(call pnr_dir,$(1))/views/zsc_$(1)_slow.lib $(call pnr_dir,$(1))/views/zsc_$(1)_fast.lib: $(call pnr_dir,$(1))/views/zsc_$(1).lef ;
+$(addprefix $(PROJECT_BUILD)/$(1)/views/zsc_$(1)_,slow.lib typical.lib fast.lib): $(PROJECT_BUILD)/$(1)/views/zsc_$(1).lef ;
 
-# picture of the placed level, drawn by openroad from the DEF
+# pictures of the placed and the routed level, drawn by openroad from the DEF
 $(call pnr_dir,$(1))/$(1)_place.png: $(call pnr_dir,$(1))/place_report.txt $(CURDIR)/flow/scripts/save_image.tcl
 	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run OPENROAD_EXE=$(IMAGE_EXE) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image \
-		IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
+		IMAGE_DEF=3_place.def IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
 
-.PHONY: place-$(1) floorplan-$(1) check-floorplan-$(1) image-$(1) views-$(1)
-views-$(1): $(call pnr_dir,$(1))/views/zsc_$(1).lef
-image-$(1): $(call pnr_dir,$(1))/$(1)_place.png
+$(call pnr_dir,$(1))/$(1)_route.png: $(call pnr_results,$(1))/6_1_fill.odb $(CURDIR)/flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run OPENROAD_EXE=$(IMAGE_EXE) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image_route \
+		IMAGE_DEF=6_final.def IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
+
+.PHONY: place-$(1) floorplan-$(1) check-floorplan-$(1) image-$(1) views-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
+views-$(1): $(PROJECT_BUILD)/$(1)/views/zsc_$(1).lef
+cts-$(1): $(call pnr_results,$(1))/4_1_cts.odb
+grt-$(1): $(call pnr_results,$(1))/5_1_grt.odb
+gds-$(1): $(call pnr_results,$(1))/6_final.gds
+
+route-$(1): $(call pnr_dir,$(1))/route_report.txt
+	@cat $$<
+image-$(1): $(call pnr_dir,$(1))/$(1)_place.png $(call pnr_dir,$(1))/$(1)_route.png
 
 floorplan-$(1): $(call pnr_results,$(1))/2_4_floorplan_pdn.odb
 
