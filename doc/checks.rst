@@ -29,6 +29,38 @@ or when a tool, file or run is missing or times out.
 
 ``VERIFY_RTL=folder`` runs the checks on another copy of the RTL.
 
+Four more targets check the layout where the sign-off command does not: the
+scan chains, timing across the levels, the clock that the top's and the
+partitions' registers see together, and the channels between partitions.
+They write into ``build/checks/``. ``CHECK_STAGE=place``, the default, takes
+each level's placed database from ``build/LEVEL/pnr/results/3_place.odb``,
+and ``CHECK_STAGE=final`` takes the final netlist, parasitics and DEF of the
+routed levels and their sign-off runs. Each of these targets fails when one
+of its inputs is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Covers
+     - Time
+   * - ``make scan-shift-bank``, ``scan-shift-codec``, ``scan-shift-top``
+     - every scan chain shifts a pattern from ``scan_in`` to ``scan_out``
+     - 5 to 15 s
+   * - ``make flat-timing``
+     - setup and hold of the top with its partitions' netlists, both modes,
+       slow and fast corners
+     - a minute on placed levels
+   * - ``make clock-skew``
+     - ``clk`` latency at the registers of every level
+     - with ``flat-timing``
+   * - ``make check-channels``
+     - the widest plain channel between partitions
+     - a few seconds
+   * - ``make scan-shift-case``, ``check-channels-case``
+     - the scan and channel checks refuse a bad input
+     - a few seconds
+
 Wait-queue depth limits
 -----------------------
 
@@ -168,3 +200,215 @@ the RTL and expects the check to fail with the message given here.
 The second case is the fault that the bank's ``res_valid`` once had. Only
 the bank output check finds it, since ``result_valid`` stays known at the
 top's port.
+
+Scan shift
+----------
+
+``tests/scan/zsc_scan_tb.sv`` holds ``scan_en`` at 1, clocks a level's
+netlist with a 10 ns clock on every clock port, and drives each ``scan_in``
+bit with its own pseudo-random sequence. The chain file that scan stitching
+writes (``build/LEVEL/pnr/results/scan_chains.txt``) gives each chain's
+length and whether its flops invert. Every SDFH flop has only QN, so a chain
+of an odd number of flops inverts. After a chain's length, ``scan_out`` must
+show its own input's sequence, inverted where the chain inverts, for 256
+cycles or more. The simulator runs in four states from unknown flops, so an
+unknown bit at ``scan_out`` fails too. On a miss the bench searches the
+inputs, delays and senses for the one that ``scan_out`` does show, and names
+it.
+
+The chain file is read strictly: a line that is neither a chain header nor
+the next position of the current chain, a chain without its ``scan_in`` and
+``scan_out`` of the same index, a count of flops that differs from the
+header, or a ``scan_in`` bit without a chain fails the run.
+
+The cell models come from the slow Liberty files of the three thresholds.
+The Liberty gives ``ICGx1_ASAP7_75t_R`` no function, so
+``tests/scan/asap7_icg.v`` models it. The SRAMs are the models in
+``rtl/macros/``. The top is simulated with the partitions' netlists, so all
+twelve chains are shifted from the top's pins. The partitions' chains appear
+there at the bits that the interface specification gives (bank 0 at 1:0 to
+the codec at 9:8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Netlist
+     - Result
+   * - bank
+     - 0, 1
+     - 3,479
+     - placed; final of the bank's sign-off run
+     - pass
+   * - codec
+     - 0, 1
+     - 4,273
+     - placed
+     - pass
+   * - top
+     - 0 to 11
+     - 3,479 (banks), 4,273 (codec), 5,340 (``clk``, bit 10), 98 (``hclk``,
+       bit 11)
+     - placed, with the placed partitions
+     - pass
+
+``make scan-shift-case`` writes a copy of the bank's netlist in which flop
+1000 of chain 0 takes the scan input of flop 999
+(``tests/cases/scan_bypassed_flop.tcl``), and passes only if the check
+fails on it with the bypass found:
+
+.. code-block:: text
+
+   error: chain 0: 123 of 256 bits wrong at scan_out[0] after 3479 flops;
+   it shows scan_in[0] after 3478 cycles
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads the bank's, the codec's and the top's
+netlists, links the top, reads the top's parasitics and then each
+partition's under every instance of it (``read_spef -path``), and times the
+top's ``func`` or ``shift`` constraints. One session runs for each mode at
+the slow (SS) and fast (FF) corners, with clocks propagated once the levels
+are routed. ``make flat-timing`` collects worst setup and hold, total
+negative slack and failing endpoints of the four sessions into
+``build/checks/flat_timing.txt``, and passes when no slack is negative. A
+loaded net without parasitics fails the check, because it means that a
+file or a ``-path`` was missed. Tie cells' nets are left out, since they are
+constant.
+
+With ``CHECK_STAGE=final`` the inputs are ``layout/final.v`` and
+``parasitics/SS.spef`` or ``FF.spef`` of each level's sign-off run in
+``build/signoff/zsc_LEVEL/``. With the default ``CHECK_STAGE=place`` the
+wires of each placed level are estimated from its placement with the
+platform's layer values and clocks are ideal, and the table goes to
+``build/checks/flat_timing_place.txt``. When this was written only the bank
+had a sign-off run, so the final run stopped on the first missing netlist:
+
+.. code-block:: text
+
+   make: *** No rule to make target 'build/signoff/zsc_codec/layout/final.v',
+   needed by 'build/checks/flat/final/func_SS.txt'.  Stop.
+
+The placed run, on the trial placement of the top (06:11) with the placed
+bank and codec, gave these figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Failing
+     - Hold
+     - Failing
+   * - ``func``
+     - SS
+     - -87.6
+     - 19
+     - 14.8
+     - 0
+   * - ``func``
+     - FF
+     - 73.4
+     - 0
+     - 3.6
+     - 0
+   * - ``shift``
+     - SS
+     - 271.2
+     - 0
+     - 14.8
+     - 0
+   * - ``shift``
+     - FF
+     - 581.3
+     - 0
+     - 3.6
+     - 0
+
+Of the 19 setup misses, eight are scan paths of banks 2 and 3 and the codec
+in ``func`` mode. Their partition pins lie 300 to 600 um from the top's scan
+ports on the west edge, and the ``func`` constraints leave them 500 ps
+outside the top (worst: bank 3's last flop of chain 1 to ``scan_out[7]``). Seven run from bank 3's ``res_pipe`` register to the return
+path of pipe 0 in the hub (worst -19.5 ps), a path between levels that only
+the flat run shows whole. Four lie within the top, at ``quad_valid``,
+``quad_ready`` and the writeback bus grant. Hold is met everywhere.
+These figures rest on estimated wires and ideal clocks, and are not
+sign-off figures.
+
+Clock latency across levels
+---------------------------
+
+The top's tree reaches each partition's clock pin early by the partition's
+own insertion delay, so that the registers of every level see one clock.
+``make clock-skew`` takes the ``func`` sessions of the flat timing and
+reports, for each corner, the ``clk`` latency at the registers of the top
+and of each partition instance: count, least, mean and greatest latency,
+the skew within the level, the arrival at the partition's clock pin, the
+insertion inside the partition, and the offset of the level's mean from the
+mean of the top's registers. A latency is taken midway between early and
+late. SRAM clock pins are not counted as registers. The report goes to
+``build/checks/clock_skew.txt``, with a last row of the least and greatest
+latency over all registers.
+
+The check fails when a partition's mean stands more than 30 ps from the
+top's, at either corner. That is the allowance for the skew of the port
+registers in the partition budgets (``doc/constraints.rst``), and every path
+between levels runs from a port register of one level to a register of the
+next. It fails on ideal clocks, so it needs ``CHECK_STAGE=final`` and a
+routed top, which did not exist when this was written.
+
+Channels between partitions
+---------------------------
+
+``scripts/check_channels.tcl`` reads the top's DEF (``3_place.def``, or
+``6_final.def`` with ``CHECK_STAGE=final``) with the technology, the cell
+abstracts and the partitions' abstracts. Two partitions are neighbours when
+they face each other over some length with no third partition between
+them. For each pair the report gives the gap, the length over which they
+face, and the cells in the gap, counted as repeaters (buffers, inverters,
+tap and fill cells) or logic. The gap between bank 1 and the codec holds the
+hub, the top's own logic, and every other gap is a plain channel, which may
+be at most 12 um. Partitions that overlap, or a layout without a plain
+channel, fail the check. ``CHANNEL_PARTITION_LEFS`` names the abstracts when
+they are not the routed views in ``build/LEVEL/views/``.
+
+On the trial placement of the top (06:11) with the abstracts that it was
+placed with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width (um)
+     - Repeaters
+     - Logic
+     - Result
+   * - bank 0 to bank 1
+     - 4.016
+     - 1,009
+     - 0
+     - pass
+   * - codec to bank 2
+     - 3.976
+     - 952
+     - 0
+     - pass
+   * - bank 2 to bank 3
+     - 4.016
+     - 925
+     - 0
+     - pass
+   * - bank 1 to codec (hub)
+     - 56.816
+     - 10,319
+     - 11,484
+     - not a channel
+
+The widest plain channel is 4.016 um. ``make check-channels-case`` moves
+bank 0 of the same DEF 10 um west (``tests/cases/channels_partition_moved.tcl``)
+and passes only if the check fails on the 14.016 um channel between bank 0
+and bank 1.
