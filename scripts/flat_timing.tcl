@@ -34,7 +34,7 @@ puts $result "session $::env(FLAT_MODE) $::env(FLAT_CORNER) $::env(FLAT_CLOCKS)"
 # A loaded net without parasitics means a file or a -path was missed. Tie
 # cells' nets are constant and not timed.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+if { ![regexp {Found \d+ unannotated drivers} $annotation] } {
   puts $result "error: unparsed parasitic annotation report"
 }
 set missed 0
