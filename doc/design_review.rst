@@ -163,7 +163,7 @@ Second reading
      - The scoreboard derives the link from its own live entries when the
        park message arrives and clears it when it releases the older entry,
        and the bank takes releases in the order they arrive.
-     - runs ``wait_queue`` and ``evictions``; message model
+     - runs ``wait_queue``, ``evictions`` and ``commands``; message model
    * - R3
      - A pipe's first quad misses for 100 cycles while hits to other tiles
        return behind it, and more than the reorder buffer's depth of

@@ -80,6 +80,14 @@ Checks
      - every tile that quads have used decodes to the model's content, and
        a tile that changed or was written is in its smallest state under
        the clear values of the writeback
+   * - L2 writes of an invalidate
+     - no depth or stencil line written between the ``CONTROL`` write and
+       the end of ``BUSY``, when no eviction was under way before it
+   * - counters
+     - exact ``HITS`` and ``MISSES`` of each bank where every lookup is
+       decided: one quad on each of 24 new tiles after a flush, then one
+       hit on each while quads of another tile are parked, and again after
+       their release
    * - AHB-Lite
      - OKAY or a two-cycle ERROR as specified, read values and reset values
        of every register with their reserved bits masked, writes that take
@@ -88,6 +96,9 @@ Checks
      - ``quad_ready``, ``result_valid`` and the L2 request valids low while
        ``rst_n`` is low, ``quad_ready`` low for four cycles after it rises,
        ``ahb_hreadyout`` high and OKAY while ``hreset_n`` is low
+   * - crossbar
+     - while four pipes offer quads to one bank, each pipe gets at least an
+       eighth of the quads the bank takes over 192 cycles
    * - progress
      - no quad waits 6000 cycles for ``quad_ready``, no outstanding quad
        waits 6000 cycles for any result (20000 in ``overtake``, whose
@@ -97,9 +108,10 @@ The L2 slice gives eight read and eight write credits by default, starting
 in the fourth ``clk`` cycle after ``rst_n`` rises, and returns one for each
 request it takes. Read data returns out of order after a random latency,
 one line a cycle, and writes are acknowledged in order. A write changes the
-memory when it is taken. On demand the slice holds all read data back,
-withholds credits of either kind, or lets a read of a line with an
-unacknowledged write return the old or the new content at random.
+memory when it is taken. On demand the slice holds all read data back or
+the data of chosen lines, withholds credits of either kind, or lets a read
+of a line with an unacknowledged write return the old or the new content
+at random.
 
 Runs
 ----
@@ -131,7 +143,14 @@ period after the rising edge, clear of the clock gates inside the design.
      - Random quads of random draw states over 36 tiles a bank in every
        stored format: misses on each plane and both, dirty evictions and
        refills, two quads to one pixel back to back, stencil-disabled and
-       uncovered quads; a flush, an invalidate and a refill.
+       uncovered quads, after a register write whose low bits are those of
+       an invalidate command. Then hits of one quad column parity on four
+       tiles of a bank, once through a slot that writes only depth and once
+       through one that writes only stencil, while another pipe brings
+       misses into the same bank, so that writes queue for one SRAM while
+       fill beats take it; a flush while every pipe streams hits into its
+       own bank, so that writebacks start with a quad in stage T; a flush,
+       an invalidate and a refill.
      - R2
    * - ``formats``
      - Every depth state (cleared, single-plane, raw, code 3) with every
@@ -167,21 +186,33 @@ period after the rising edge, clear of the clock gates inside the design.
      - D6, R3
    * - ``sharing``
      - Four pipes streaming Morton tiles into one bank (printed as
-       ``FIGURE shared_bank_quads_per_cycle``), four pipes on the quad
-       columns of the same tiles, and random traffic with pipes sharing
-       tiles and pixels.
+       ``FIGURE shared_bank_quads_per_cycle``), each pipe's share of the
+       bank, four pipes on the quad columns of the same tiles, and random
+       traffic with pipes sharing tiles and pixels.
      - D8
    * - ``commands``
      - Flush with quads parked on held fills, ``BUSY`` while it waits, a
        second ``CONTROL`` write held until the flush ends; invalidate with
-       quads parked, after which every tile is probed against L2.
-     -
+       quads parked, after which every tile is probed against L2. Three
+       quads of one tile parked in each bank, the third after another tile's
+       parked quad was released, with masks that hold only in acceptance
+       order. Invalidate with 12 dirty tiles
+       a bank, with no tile written to L2, then new states and content in
+       L2 for every one of them, probed. Tiles whose last tile-state update
+       was of one plane, flushed and invalidated, then given another state
+       of that plane in L2 and probed.
+     - R2
    * - ``registers``
      - Reset values, read back with reserved bits masked, read-only and
        unused addresses, byte and halfword accesses ending in ERROR, SEQ
        and BUSY transfers, counters written near the wrap and counting the
        quads of each bank, and a draw-state write held while quads of its
-       slot are parked and other slots go on.
+       slot are parked and other slots go on. Exact ``HITS`` and ``MISSES``
+       with a hit on every slot from 0 to 23 of each bank while three quads
+       of a missing tile are parked. Two rounds of traffic in which every
+       draw-state word of every slot holds a random value and then its
+       complement, with the stencil enabled in all four slots, each ended
+       by a flush.
      - R4
    * - ``core_reset``
      - ``rst_n`` alone falls between edges with quads, reads and writes in
@@ -211,6 +242,26 @@ flush. Increment with saturation that wraps is caught by ``evictions`` and
 0xFF for a single-plane line are caught by ``formats`` and ``evictions`` at
 the write, and a return window of 17 by ``window`` and ``evictions``.
 
+The sign-off's mutants were answered check by check. The exact counters
+catch a slot seen as parked while other quads are. The draw-state rounds
+catch a stuck bit of a stencil operation in slot 0, which the standard and
+random slots left with the stencil disabled. The capacity evictions after a
+write with low bits 10 catch a slot whose drop mark follows every register
+write. The parity streams catch a write of stage R counted against the
+other SRAM, whose third queued write is lost under a fill. The flush under
+hits catches a writeback grant that does not keep the quad in T off the
+SRAM. The reused wait-queue entries catch a lost link between parked quads
+of one tile. The invalidate checks catch a codec that keeps its tile-state
+cache, or hits lines it has invalidated, and a bank that writes back a
+dirty tile on invalidate. The crossbar share catches round-robin pointers
+that stick or stop moving.
+
+Verilator keeps only the first function call of an assignment pattern, so
+``standard_slots`` left every draw-state word but the first at 0 in
+Verilator while Poppy set them all. It now sets one word a statement, and
+the runs that use the standard slots test every depth function and
+stencil operation in both simulators.
+
 Known misses
 ------------
 
@@ -218,10 +269,22 @@ Known misses
   build.
 - ``STENCIL_WAITS`` is only written and read back, because no run can
   force a stencil-disabled quad to wait for its stencil tile alone.
-- ``HITS`` and ``MISSES`` are checked for their sum and for a miss on each
-  tile's first use, not quad by quad.
+- ``HITS`` and ``MISSES`` are exact only in ``registers`` and after a core
+  reset; elsewhere they are checked for their sum and for a miss on each
+  tile's first use.
 - The release term of ECO 1 is not simulated by this bench.
 - Scan shift is not exercised; ``scan_en`` stays 0.
 - No run makes the codec look up a tile-state line while that line waits
   in its victim register for an acknowledgement: a copy of the RTL whose
   victim register never hits passes every run.
+- The fill request's slot is read by the top only with ``frq_valid``, a
+  slot's hold while it is written back changes only which slot a tile
+  takes and when ``quad_ready`` falls at full capacity, and the reset value
+  of the writeback beat counter is overwritten at every start; no run can
+  see changes to these.
+- No run allocates a stencil slot in the cycle after a fill beat of the
+  same slot number ended and before its fill request is chosen; a bank
+  that marks that slot present from the beat alone passes every run.
+- The codec looks a tile-state line up for depth and for stencil in turn,
+  and both share one line of its cache, so fills of both planes rarely hit
+  it; the cache is reached mostly after writebacks.
