@@ -41,6 +41,22 @@ module zsc_writeback_bus
   logic grant;
   logic last_beat;
 
+  // west group register, banks 0 and 1
+  logic west_valid_q;
+  logic west_bank_q;
+  logic west_plane_q;
+  logic [BTILE_W-1:0] west_tile_q;
+  logic [2:0] west_beat_q;
+  logic [BEAT_W-1:0] west_data_q;
+
+  // east group register, banks 2 and 3
+  logic east_valid_q;
+  logic east_bank_q;
+  logic east_plane_q;
+  logic [BTILE_W-1:0] east_tile_q;
+  logic [2:0] east_beat_q;
+  logic [BEAT_W-1:0] east_data_q;
+
   // bus register
   logic valid_q;
   logic [1:0] bank_q;
@@ -48,11 +64,6 @@ module zsc_writeback_bus
   logic [BTILE_W-1:0] tile_q;
   logic [2:0] beat_q;
   logic [BEAT_W-1:0] data_q;
-  logic [1:0] sender;
-  logic sender_plane;
-  logic [BTILE_W-1:0] sender_tile;
-  logic [2:0] sender_beat;
-  logic [BEAT_W-1:0] sender_data;
 
   // grant one bank at a time while the codec has a free tile buffer
   always_comb begin
@@ -66,20 +77,6 @@ module zsc_writeback_bus
       end
     end
     grant = found & ~busy_q & ((credits_q != '0) | credit_in_q);
-  end
-
-  // Only the granted bank sends beats, so the bus takes whichever bank is valid.
-  always_comb begin
-    sender = 2'd0;
-    for (int b = 1; b < BANKS; b++) begin
-      if (bank_valid[b]) begin
-        sender = 2'(b);
-      end
-    end
-    sender_plane = bank_plane[sender];
-    sender_tile = bank_tile[sender];
-    sender_beat = bank_beat[sender];
-    sender_data = bank_data[sender];
   end
 
   assign codec_valid = valid_q;
@@ -100,6 +97,8 @@ module zsc_writeback_bus
       credits_q <= CREDIT_W'(WB_TILE_BUFFERS);
       busy_q <= 1'b0;
       next_q <= 2'd0;
+      west_valid_q <= 1'b0;
+      east_valid_q <= 1'b0;
       valid_q <= 1'b0;
     end else begin
       req_q <= bank_req;
@@ -115,16 +114,45 @@ module zsc_writeback_bus
       end else if (last_beat) begin
         busy_q <= 1'b0;
       end
-      valid_q <= |bank_valid;
+      west_valid_q <= bank_valid[0] | bank_valid[1];
+      east_valid_q <= bank_valid[2] | bank_valid[3];
+      valid_q <= west_valid_q | east_valid_q;
     end
   end
 
+  // only the granted bank sends beats, so each select takes whichever side is valid
   always_ff @(posedge clk) begin
-    bank_q <= sender;
-    plane_q <= sender_plane;
-    tile_q <= sender_tile;
-    beat_q <= sender_beat;
-    data_q <= sender_data;
+    west_bank_q <= bank_valid[1];
+    west_plane_q <= bank_valid[1] ? bank_plane[1] : bank_plane[0];
+    west_tile_q <= bank_valid[1] ? bank_tile[1] : bank_tile[0];
+    west_beat_q <= bank_valid[1] ? bank_beat[1] : bank_beat[0];
+    west_data_q <= bank_valid[1] ? bank_data[1] : bank_data[0];
+  end
+
+  // banks 2 and 3 are selected into a register of their own east of the codec, so that
+  // one writeback bus crosses the codec instead of both banks' buses
+  always_ff @(posedge clk) begin
+    east_bank_q <= bank_valid[3];
+    east_plane_q <= bank_valid[3] ? bank_plane[3] : bank_plane[2];
+    east_tile_q <= bank_valid[3] ? bank_tile[3] : bank_tile[2];
+    east_beat_q <= bank_valid[3] ? bank_beat[3] : bank_beat[2];
+    east_data_q <= bank_valid[3] ? bank_data[3] : bank_data[2];
+  end
+
+  always_ff @(posedge clk) begin
+    bank_q <= east_valid_q ? {1'b1, east_bank_q} : {1'b0, west_bank_q};
+    plane_q <= east_valid_q ? east_plane_q : west_plane_q;
+    tile_q <= east_valid_q ? east_tile_q : west_tile_q;
+    beat_q <= east_valid_q ? east_beat_q : west_beat_q;
+    data_q <= east_valid_q ? east_data_q : west_data_q;
+  end
+
+  // no two banks' beats meet in a select
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0(bank_valid));
+      assert (!(west_valid_q && east_valid_q));
+    end
   end
 
   assign bank_grant = grant_q;
