@@ -155,11 +155,12 @@ period after the rising edge, clear of the clock gates inside the design.
    * - ``formats``
      - Every depth state (cleared, single-plane, raw, code 3) with every
        stencil state (cleared, code 1, raw, code 3) filled and probed pixel
-       by pixel; tiles written back as cleared, single-plane, raw and one
-       pixel off a plane, and filled again; a tile written back equal to
-       the clear values and used again at once, through a flush and through
-       capacity eviction; a tile compared with a clear value changed while
-       it was dirty; a depth surface that wraps at 2^32.
+       by pixel; tiles written back as cleared, single-plane with random
+       slopes, raw and one pixel off a plane, and filled again; a tile
+       written back equal to the clear values and used again at once,
+       through a flush and through capacity eviction; a tile compared with
+       a clear value changed while it was dirty; a depth surface that wraps
+       at 2^32.
      - D3
    * - ``wait_queue``
      - In each bank, ``WAIT_DEPTH`` (from ``zsc_pkg``) quads of one missing
@@ -254,7 +255,8 @@ SRAM. The reused wait-queue entries catch a lost link between parked quads
 of one tile. The invalidate checks catch a codec that keeps its tile-state
 cache, or hits lines it has invalidated, and a bank that writes back a
 dirty tile on invalidate. The crossbar share catches round-robin pointers
-that stick or stop moving.
+that stick or stop moving. Random slopes of the single-plane tiles in
+``formats`` catch a stuck bit of the classifier's vertical slope.
 
 Verilator keeps only the first function call of an assignment pattern, so
 ``standard_slots`` left every draw-state word but the first at 0 in
