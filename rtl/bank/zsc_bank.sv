@@ -170,6 +170,7 @@ module zsc_bank
   zsc_bank_input_queue u_input_queue (
     .clk(clk),
     .reset_n(reset_n),
+    .reset_pin_n(rst_n),
     .push(xq_valid),
     .push_quad(xq_quad),
     .pop(in_pop),
@@ -200,6 +201,7 @@ module zsc_bank
   zsc_bank_release u_release (
     .clk(clk),
     .reset_n(reset_n),
+    .reset_pin_n(rst_n),
     .release_valid(release_in_valid),
     .release_entry(release_in_entry),
     .take(release_take),
@@ -210,6 +212,7 @@ module zsc_bank
   zsc_bank_wait_queue u_wait_queue (
     .clk(clk),
     .reset_n(reset_n),
+    .reset_pin_n(rst_n),
     .park(park),
     .park_quad(park_quad),
     .park_dslot(park_dslot),
@@ -272,6 +275,7 @@ module zsc_bank
     zsc_bank_tag_array u_tags (
       .clk(clk),
       .reset_n(reset_n),
+      .reset_pin_n(rst_n),
       .lookup_tile(lookup_tile),
       .lookup_match(lookup_match[p]),
       .lookup_hit(lookup_hit[p]),
@@ -516,6 +520,7 @@ module zsc_bank
   zsc_bank_evict_reader u_evict_reader (
     .clk(clk),
     .reset_n(reset_n),
+    .reset_pin_n(rst_n),
     .start(start),
     .start_plane(start_plane),
     .start_slot(start_slot),
@@ -550,6 +555,7 @@ module zsc_bank
   zsc_bank_fill_request u_fill_request (
     .clk(clk),
     .reset_n(reset_n),
+    .reset_pin_n(rst_n),
     .valid(slot_valid),
     .present(slot_present),
     .requested(slot_requested),
@@ -572,6 +578,7 @@ module zsc_bank
   zsc_bank_victim u_victim (
     .clk(clk),
     .reset_n(reset_n),
+    .reset_pin_n(rst_n),
     .valid(slot_valid),
     .present(slot_present),
     .dirty(slot_dirty),
@@ -622,6 +629,7 @@ module zsc_bank
     ) u_depth_buffer (
       .clk(clk),
       .reset_n(reset_n),
+      .reset_pin_n(rst_n),
       .fill_en(depth_fill),
       .fill_addr(depth_fill_addr),
       .fill_data(depth_fill_data[q]),
@@ -649,6 +657,7 @@ module zsc_bank
     ) u_stencil_buffer (
       .clk(clk),
       .reset_n(reset_n),
+      .reset_pin_n(rst_n),
       .fill_en(stencil_fill),
       .fill_addr(stencil_fill_addr),
       .fill_data(stencil_fill_data[q]),

@@ -4,6 +4,7 @@ module zsc_bank_evict_reader
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   // dirty victim whose eviction has started
   input  logic start,
@@ -209,7 +210,8 @@ module zsc_bank_evict_reader
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(start && busy));
       assert (!(grant && state != REQUEST));
       assert (!(ack && !ack_valid[0]));

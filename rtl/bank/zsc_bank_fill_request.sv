@@ -4,6 +4,7 @@ module zsc_bank_fill_request
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   // slot state of both planes
   input  logic [1:0][SLOTS-1:0] valid,
@@ -137,7 +138,8 @@ module zsc_bank_fill_request
   assign fills_idle[PLANE_STENCIL] = outstanding[PLANE_STENCIL] == '0;
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(credit && !send && credits == CREDIT_W'(FRQ_BANK_CREDITS)));
     end
   end

@@ -4,6 +4,7 @@ module zsc_bank_input_queue
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   input  logic push,
   input  quad_t push_quad,
@@ -53,7 +54,8 @@ module zsc_bank_input_queue
   assign head = entry[0];
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(push && (&kept)));
       assert (!(pop && !valid[0]));
     end

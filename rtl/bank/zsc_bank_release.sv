@@ -3,6 +3,7 @@ module zsc_bank_release
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   input  logic release_valid,
   input  logic [WQ_W-1:0] release_entry,
@@ -62,7 +63,8 @@ module zsc_bank_release
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(push && !from_fifo && count == COUNT_W'(WAIT_DEPTH)));
     end
   end

@@ -4,6 +4,7 @@ module zsc_bank_tag_array
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   // lookup and allocation in stage T
   input  logic [BTILE_W-1:0] lookup_tile,
@@ -144,7 +145,8 @@ module zsc_bank_tag_array
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(alloc && !empty_ge1));
       assert (!(fill_done && !(valid[fill_slot] && requested[fill_slot] && !present[fill_slot])));
     end

@@ -4,6 +4,7 @@ module zsc_bank_victim
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   // slot state of both planes
   input  logic [1:0][SLOTS-1:0] valid,
@@ -181,7 +182,8 @@ module zsc_bank_victim
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(reply_valid && state != WAIT));
       assert (!(start && writeback_busy));
     end

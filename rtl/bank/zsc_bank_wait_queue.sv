@@ -4,6 +4,7 @@ module zsc_bank_wait_queue
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   // park from stage T
   input  logic park,
@@ -95,7 +96,8 @@ module zsc_bank_wait_queue
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(park && !free_ge1));
       assert (!(retire && !valid[retire_entry]));
     end

@@ -7,6 +7,7 @@ module zsc_bank_write_buffer
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_pin_n,
 
   // port users, highest priority first
   input  logic fill_en,
@@ -127,7 +128,8 @@ module zsc_bank_write_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    // checked only once the reset pin has held the design, since gate-level runs start at random
+    if (reset_n && reset_pin_n) begin
       assert (!(push && (&kept)));
       assert (!(fill_en && (evict_en || read_en)));
       assert (!(evict_en && read_en));

@@ -428,6 +428,7 @@ module zsc_top
   zsc_writeback_bus u_writeback_bus (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .bank_req(wb_req),
     .bank_grant(wb_grant),
     .bank_valid(wb_valid),

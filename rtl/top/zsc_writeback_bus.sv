@@ -3,6 +3,7 @@ module zsc_writeback_bus
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic reset_pin_n,
 
   // banks
   input  logic [BANKS-1:0] bank_req,
@@ -148,8 +149,9 @@ module zsc_writeback_bus
   end
 
   // no two banks' beats meet in a select
+  // checked only once the reset pin has held the design, since gate-level runs start at random
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_pin_n) begin
       assert ($onehot0(bank_valid));
       assert (!(west_valid_q && east_valid_q));
     end
