@@ -59,3 +59,8 @@ reason = "the layout flow swaps flops for scan flops after the floorplan and sti
 scheme = "reset"
 from = ["rst_n"]
 reason = "asserted asynchronously, released through the two-stage reset synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the bank's configuration words are at most 28 bits wide; the shared configuration bus carries 32"
