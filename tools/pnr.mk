@@ -39,10 +39,11 @@ FORCE:
 # A stage's key holds the hashes of its inputs and is rewritten only when
 # they change, so a stage runs again on new content and never on a new date.
 # $(1) level, $(2) stage, $(3) databases and constraints before it, $(4)
-# scripts of the stage, $(5) further flow targets run with it
+# scripts of the stage, $(5) further flow targets run with it, $(6) the
+# flow target of the stage where it is not do-$(2)
 define pnr_stage
 $(call pnr_results,$(1))/$(2).odb: $(call pnr_results,$(1))/$(2).key
-	$$(call orfs,$(1)) do-$(2) $(5)
+	$$(call orfs,$(1)) $(or $(6),do-$(2)) $(5)
 
 $(call pnr_results,$(1))/$(2).key: $(3) $(4) $(call pnr_settings,$(1)) FORCE
 	@mkdir -p $$(@D)
@@ -80,11 +81,15 @@ $(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_res
 $(eval $(call pnr_stage,$(1),3_6_place_repair_timing,$(call pnr_results,$(1))/3_5_place_dp.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/dont_use.tcl,&& cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.odb))
 
 # clock tree with timing repair after it, global and detailed routing with
-# antenna repair, filler cells, final database and GDS
+# antenna repair and filler cells
 $(eval $(call pnr_stage,$(1),4_1_cts,$(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.sdc,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/sram_clocks_off.tcl $(CURDIR)/flow/scripts/post_cts.tcl,do-4_cts))
 $(eval $(call pnr_stage,$(1),5_1_grt,$(call pnr_results,$(1))/4_1_cts.odb,$(CURDIR)/flow/route.mk))
 $(eval $(call pnr_stage,$(1),5_2_route,$(call pnr_results,$(1))/5_1_grt.odb,$(CURDIR)/flow/route.mk,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb,$(CURDIR)/flow/route.mk,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+# the ECO stage on the routed database stands in for the flow's fill stage,
+# then the final database, DEF, netlist and parasitics
+$(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/eco.tcl,\
+	&& $(call orfs,$(1)) do-6_final.sdc do-6_report,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_1_eco))
 
 $(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_1_fill.odb
 	$$(call orfs,$(1)) do-gds

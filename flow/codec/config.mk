@@ -20,7 +20,7 @@ export START_UTILIZATION = 46
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/partition_outline.tcl
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/codec/macros.tcl
-export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_X = 6.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
@@ -33,6 +33,6 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/codec/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 
 include $(FLOW_DIR)/route.mk

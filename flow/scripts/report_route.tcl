@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set utilization [expr { 100.0 * $area / ([$core dx] * double([$core dy])) }]
 
-# the global router's last overflow and the detailed router's violations
+# the global router's last overflow and the detailed router's violations,
+# after the ECO where it routed
 set overflow "unknown"
 set log [open $::env(LOG_DIR)/5_1_grt.log]
 foreach line [split [read $log] \n] {
@@ -46,10 +47,12 @@ foreach line [split [read $log] \n] {
 }
 close $log
 set violations 0
-if { [file exists $::env(REPORTS_DIR)/5_route_drc.rpt] } {
-  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
+foreach drc_report {5_route_drc.rpt 6_eco_drc.rpt} {
+  if { [file exists $::env(REPORTS_DIR)/$drc_report] } {
+    set report [open $::env(REPORTS_DIR)/$drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
 }
 
 set report [open $::env(ROUTE_REPORT) w]

@@ -22,10 +22,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top/wire_rc.tcl
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top/outline.tcl
 export CORE_MARGIN = 0.54
-export STRIP_HEIGHT = 3.5
+# Every partition pin is on the partition's north edge, so the top's wires
+# and their repeaters gather over the north strip, which is the taller.
+export SOUTH_STRIP_HEIGHT = 3.5
+export NORTH_STRIP_HEIGHT = 10
 export LOGIC_UTILIZATION = 50
 export WEST_BLOCK_MODULES = u_regfile u_reg_bridge u_ahb_slave u_fabric_reset u_core_reset
 export CHANNEL_WIDTH = 4
+export EAST_GROUP = u_writeback_bus.east_*
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/partitions.tcl
 export MACRO_ORIENTATION = R0
 export MACRO_ROWS_HALO_X = 1.0
@@ -40,6 +44,7 @@ export SCAN_CHAINS = 10:clk 11:hclk
 export SCAN_ENTRY_EDGE = west
 export PIN_SIDES = quad_*:north result_*:north clk:north rst_n:north l2_*:south *:west
 export PIPE_PINS = 1
+export PIPE_PIN_TRACKS = 2
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

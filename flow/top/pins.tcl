@@ -1,5 +1,5 @@
-# quad and result pins on the north edge in pipe order, centred on the hub;
-# clk and rst_n at the middle of the north edge; the L2 pins on the south
+# quad and result pins on the north edge in pipe order over the hub; clk
+# and rst_n at the middle of the north edge; the L2 pins on the south
 # edge under the codec pins they feed; AHB-Lite, fabric clock and reset and
 # scan on the west edge
 
@@ -45,9 +45,10 @@ for { set pipe 0 } { $pipe < 4 } { incr pipe } {
   }
 }
 
-# four tracks a pin keeps the spread near 150 um; clk and rst_n take the
-# tracks between two pipe pins nearest the middle of the die
-set pin_pitch [expr { 4 * $track_pitch }]
+# PIPE_PIN_TRACKS M5 tracks a pin, all over the hub, which the die's outline
+# makes as wide as these pins, so that each pin's wire drops straight into
+# the hub's rows
+set pin_pitch [expr { $::env(PIPE_PIN_TRACKS) * $track_pitch }]
 set span [expr { [llength $pipe_pins] * $pin_pitch }]
 set x [on_track [expr { $hub_middle - $span / 2 }]]
 foreach name $pipe_pins {
@@ -56,9 +57,13 @@ foreach name $pipe_pins {
 }
 utl::info FLW 906 "[llength $pipe_pins] pipe pins over $span um centred on the hub at $hub_middle um"
 
+# clk and rst_n at the middle of the north edge, where the clock tree's root
+# stands
 set die_middle [expr { ([$die xMin] + [$die xMax]) / 2.0 / $units }]
-set first_pipe_x [on_track [expr { $hub_middle - $span / 2 }]]
-set slot [expr { $first_pipe_x + $pin_pitch * round(($die_middle - $first_pipe_x) / $pin_pitch) + 2 * $track_pitch }]
+set slot [on_track $die_middle]
+if { $slot < $x && $slot > $x - $span - $pin_pitch } {
+  utl::error FLW 914 "the middle of the north edge at $die_middle um lies among the pipe pins"
+}
 place_pin -pin_name clk -layer M5 -location [list $slot $north] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr { $slot + $pin_pitch }] $north] -force_to_die_boundary
 
