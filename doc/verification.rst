@@ -286,7 +286,17 @@ Known misses
   see changes to these.
 - No run allocates a stencil slot in the cycle after a fill beat of the
   same slot number ended and before its fill request is chosen; a bank
-  that marks that slot present from the beat alone passes every run.
+  that marks that slot present from the beat alone passes every run. A
+  phase that kept 29 tiles of a bank in use, so that each new tile would
+  take the slot its predecessor had just filled, thrashed instead: the
+  victim scan passes a slot every other cycle, faster than one pipe can
+  touch 29 tiles.
+- The order in which a bank's victim scan serves its two planes is not
+  specified, and a released quad's stencil slot is the one its tile's
+  lookup gives, since a parked quad's slots stay locked; changes to either
+  pass every run. So does a park message's tile, which the top does not
+  use, and a depth write enable raised when no pixel passes, which writes
+  the old word back and at most makes a tile dirty.
 - The codec looks a tile-state line up for depth and for stencil in turn,
   and both share one line of its cache, so fills of both planes rarely hit
   it; the cache is reached mostly after writebacks.
