@@ -19,8 +19,8 @@ unless each gives its expected counterexample. Neither runs in CI.
 Data and order
 --------------
 
-Each tile and plane carries one data bit that every quad write flips, so a
-stale copy differs from the newest one. A fill that returns a value other
+Each tile and plane carries one data bit that every quad write flips in the
+one-tile message runs, so a stale copy differs from the newest one. A fill that returns a value other
 than the newest write, or a quad that reads one, is an error. In the
 pipeline model each copy of an SRAM word (the SRAM, a write buffer, the
 operand of a quad in D or C, the result in W) instead carries a bit that is
@@ -62,10 +62,10 @@ yet acknowledged.
      - Check
    * - ownership
      - at most one holder of a tile and plane among present and evicting
-       slots and tracked writebacks; no two slots match one tile; a parked
-       quad's slots hold its tile
+       slots and tracked writebacks, no two slots that match one tile, and
+       a parked quad's slots holding its tile
    * - data
-     - a fill returns the newest write; a quad reads the newest write
+     - a fill returns the newest write, and a quad reads the newest write
    * - order
      - releases of one tile are executed in arrival order
    * - deadlock
@@ -102,12 +102,12 @@ word, so the bypass must also deliver the other quad of the word.
      - Check
    * - data
      - each quad in C sees the value written by the previous quad to the
-       same SRAM word; an eviction reads the newest words
+       same SRAM word, and an eviction reads the newest words
    * - order
      - quads of one tile reach C in arrival order
    * - locks
-     - a victim is never locked when its eviction starts; no slot is
-       evicted or refilled while a write buffer holds a write to it; a
+     - a victim is never locked when its eviction starts, no slot is
+       evicted or refilled while a write buffer holds a write to it, and a
        buffered write always belongs to a present slot
    * - release
      - a released quad finds its recorded slots present under the release
@@ -120,7 +120,8 @@ word, so the bypass must also deliver the other quad of the word.
 Runs
 ----
 
-Times are for four threads on a shared machine and move with its load.
+Times are for four threads on a shared machine and move with its load. A
+whole ``make model`` took 18 minutes, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -131,40 +132,44 @@ Times are for four threads on a shared machine and move with its load.
      - Time (s)
    * - ``messages-one-tile``
      - 1 tile, 2 slots a plane, 2 queue entries
-     - 2,276,669
-     - 89
+     - 2,687,353
+     - 107
    * - ``messages-one-tile-eco1``
      - as above, ECO 1 release term
-     - 2,652,565
-     - 112
+     - 3,140,273
+     - 123
    * - ``messages-two-tiles``
      - 2 tiles, 1 slot a plane, 2 queue entries
-     - not run yet
-     - not run yet
+     - 3,444,512
+     - 133
    * - ``messages-two-tiles-eco1``
      - as above, ECO 1 release term
-     - not run yet
-     - not run yet
+     - 4,013,704
+     - 167
+   * - ``messages-no-hold-eco1``
+     - 1 tile as above, ECO 1 term, no eviction hold
+     - 3,187,563
+     - 135
    * - ``pipeline-one-tile``
      - 1 tile, 1 slot a plane, 2 queue entries, positions 0 to 2
-     - not run yet
-     - not run yet
+     - 846,468
+     - 36
    * - ``pipeline-one-tile-eco1``
      - as above, ECO 1 release term
-     - not run yet
-     - not run yet
+     - 971,887
+     - 39
    * - ``pipeline-foreign``
      - 1 tile, 1 slot a plane, positions 0 and 1, outside transfers
-     - not run yet
-     - not run yet
+     - 579,525
+     - 41
    * - ``pipeline-two-tiles``
      - 2 tiles, 2 slots a plane, 2 queue entries, position 0
-     - not run yet
-     - not run yet
+     - 2,106,205
+     - 59
    * - ``pipeline-two-tiles-eco1``
      - as above, ECO 1 release term
-     - not run yet
-     - not run yet
+     - 4,056,385
+     - 116
 
 No single size fits in 300 s. The one-tile runs carry the races of one
 tile against its own writeback, tile-state line and bypass. The two-tile
@@ -270,7 +275,7 @@ Each was needed to write the models, and each is a rule for the RTL.
   cycle of the scoreboard's agreement keeps the victim.
 * A quad in T that must allocate in a plane with no free slot waits in T
   and holds back releases. This cannot deadlock as long as each plane has
-  at least ``WAIT_DEPTH`` slots: a quad enters T only with a free queue
+  at least ``WAIT_DEPTH`` slots. A quad enters T only with a free queue
   entry, so at most ``WAIT_DEPTH`` - 1 parked quads lock a plane's slots,
   and the remaining slot is free, filling without a parked quad, or
   present and unlocked, hence evictable. The bank has 32 slots a plane

@@ -56,9 +56,9 @@ BROKEN := messages-early-fill messages-cleared-untracked messages-no-victim-regi
 .SECONDEXPANSION:
 .SECONDARY:
 
-all: $(CHECKS)
+all: tool $(CHECKS)
 
-broken: $(BROKEN)
+broken: tool $(BROKEN)
 
 tool:
 	@command -v $(RUMUR) >/dev/null || { echo "$(RUMUR) not found; it is the Debian package rumur"; exit 1; }
