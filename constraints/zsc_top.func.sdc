@@ -49,19 +49,17 @@ set_output_delay {*}$fabric -max 900 [get_ports -filter "direction == output" ah
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # scan, chains 0 to 10 on clk and chain 11 on hclk
-# Nothing reads the scan ports in functional operation, so the outside keeps only 100 ps and
-# the chains' wire from the east banks to the west edge keeps the rest of the period.
 set fabric_chain_in [get_ports {scan_in[11]}]
 set fabric_chain_out [get_ports {scan_out[11]}]
 set core_chain_in [delete_from_list [get_ports {scan_en scan_in*}] $fabric_chain_in]
 set core_chain_out [delete_from_list [get_ports scan_out*] $fabric_chain_out]
-set_input_delay {*}$core -max 100 $core_chain_in
+set_input_delay {*}$core -max 500 $core_chain_in
 set_input_delay {*}$core -min 0 $core_chain_in
-set_output_delay {*}$core -max 100 $core_chain_out
+set_output_delay {*}$core -max 500 $core_chain_out
 set_output_delay {*}$core -min 0 $core_chain_out
-set_input_delay {*}$fabric -max 100 $fabric_chain_in
+set_input_delay {*}$fabric -max 500 $fabric_chain_in
 set_input_delay {*}$fabric -min 0 $fabric_chain_in
-set_output_delay {*}$fabric -max 100 $fabric_chain_out
+set_output_delay {*}$fabric -max 500 $fabric_chain_out
 set_output_delay {*}$fabric -min 0 $fabric_chain_out
 
 # resets
