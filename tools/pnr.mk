@@ -21,7 +21,7 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
 pnr_dir = $(PROJECT_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_dir,$(1))/results
-pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl) \
+pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl $(CURDIR)/flow/$(1)/fastroute.tcl) \
 	$(if $(filter top,$(1)),,$(CURDIR)/flow/scripts/partition_wire_rc.tcl)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -69,7 +69,7 @@ $(call pnr_results,$(1))/1_2_yosys.sdc: FORCE
 $(eval $(call pnr_stage,$(1),1_synth,$(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc $($(1)_VIEWS)))
 $(eval $(call pnr_stage,$(1),2_1_floorplan,$(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc,$(CURDIR)/flow/scripts/scan_swap.tcl $(wildcard $(CURDIR)/flow/scripts/partition_outline.tcl $(CURDIR)/flow/$(1)/outline.tcl),do-2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),2_2_floorplan_macro,$(call pnr_results,$(1))/2_1_floorplan.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/macros.tcl $(CURDIR)/flow/$(1)/partitions.tcl)))
-$(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_floorplan_macro.odb $(call pnr_results,$(1))/2_1_floorplan.sdc))
+$(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_floorplan_macro.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/channel_rows.tcl)))
 $(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pdn.tcl $(CURDIR)/flow/scripts/pdn_*.tcl),do-2_floorplan))
 $(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
