@@ -62,6 +62,15 @@ set_input_delay {*}$fabric -min 0 $fabric_chain_in
 set_output_delay {*}$fabric -max 500 $fabric_chain_out
 set_output_delay {*}$fabric -min 0 $fabric_chain_out
 
+# With scan_en at 0 no scan flop takes its scan input, so the functional
+# clk never captures what a core chain's scan_in carries: the equivalence
+# check of each level, run with scan_en held at 0 against the RTL, which
+# reads no scan_in, proves it. A scan_out carries data only while scan_en
+# is 1 (Interface specification, section Modes), where the shift mode times
+# it. Both keep their hold checks, and the fabric chain stays timed.
+set_false_path -setup -from [delete_from_list $core_chain_in [get_ports scan_en]]
+set_false_path -setup -to $core_chain_out
+
 # resets
 # rst_n and hreset_n are asserted asynchronously and released through the reset
 # synchronizers of every level, so they are bounded as crossings, within the functional clk

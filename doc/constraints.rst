@@ -97,6 +97,25 @@ ports carry no data that anybody reads, and half the period on each side
 only keeps every endpoint constrained. The functional ports take the same
 40% in ``shift``, since the tester drives them at the scan clock.
 
+In ``func`` the core chains' ``scan_in`` and ``scan_out`` ports have no
+setup check: with ``scan_en`` at 0 no scan flop takes its scan input, and
+the Interface specification (section Modes) gives a ``scan_out`` bit no
+value outside ``shift``. The equivalence check of every level holds
+``scan_en`` at 0 and proves the netlist equal to the RTL, which reads no
+``scan_in`` bit, so no register's next state depends on one; that is the
+proof of the ``scan_in`` exception. The hold checks stay, and ``shift``
+times the whole chains at the scan clock. Without the exception, the
+chains of bank 3 ran from the west edge across the 745 um die within half a
+period and missed by 76 ps after the top's placement, which no functional
+path shares.
+
+The layout flow frees ``scan_en`` from its case analysis after the clock
+tree, so that the shift paths take their hold repair with the functional
+ones. Since both modes hold ``scan_en`` constant, no sign-off mode times a
+path from it, and the flow also takes its setup check away; otherwise the
+timing repair chased a 1 GHz scan enable from the west edge to bank 3,
+missed by 258 ps at global routing, and judged the rest of the repair by it.
+
 Partition budgets
 -----------------
 

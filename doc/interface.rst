@@ -62,7 +62,10 @@ clock ports carry a 10 ns scan clock. Each partition has two scan chains, and
 the top has one ``clk`` chain and one ``hclk`` chain. ``scan_in[11:0]`` and
 ``scan_out[11:0]`` are numbered bank 0 chains 0 and 1 at bits 1:0, banks 1 to
 3 at bits 7:2, the codec at bits 9:8, the top's ``clk`` chain at bit 10 and
-its ``hclk`` chain at bit 11. ``scan_en`` is 0 in functional mode.
+its ``hclk`` chain at bit 11. ``scan_en`` is 0 in functional mode. The
+scan inputs are read, and the scan outputs carry chain data, only while
+``scan_en`` is 1: in functional mode no register takes a ``scan_in`` bit, and
+a ``scan_out`` bit has no defined value and is not to be sampled.
 
 Quad ports
 ----------

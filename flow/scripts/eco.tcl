@@ -17,6 +17,18 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 
+# A net that keeps the name of a port it no longer reaches reads as that
+# port in the DEF; the scan outputs leave such nets on their old ties when
+# the chains are stitched, so these nets are named anew.
+foreach bterm [$block getBTerms] {
+  set namesake [$block findNet [$bterm getName]]
+  if { $namesake != "NULL" && [lsearch [$namesake getBTerms] $bterm] < 0 } {
+    set new_name unported_[string map {[ _ ] {}} [$bterm getName]]
+    utl::info FLW 961 "net [$namesake getName] reaches no port of its name, named $new_name"
+    $namesake rename $new_name
+  }
+}
+
 # An output port that a register or gate drives straight gets a buffer of
 # its own, as the placement's port buffers give the others. The scan
 # outputs are such ports, since the chains are stitched after those

@@ -33,7 +33,8 @@ if { [dict size $leaves] == 0 } {
 }
 
 set property [odb::dbStringProperty_find $block sram_clock_pins]
-foreach taken [$property getValue] {
+set taken_pins [expr { $property == "NULL" ? {} : [$property getValue] }]
+foreach taken $taken_pins {
   lassign $taken inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [location [$iterm getBBox]] x y
@@ -76,6 +77,12 @@ set_propagated_clock [all_clocks]
 # The scan enable is left free, so that the chains' shift paths get their
 # hold repair along with the functional paths.
 unset_case_analysis [get_ports scan_en]
+
+# Both sign-off modes hold scan_en constant by case analysis (0 in func,
+# 1 in shift), so no mode times a path that starts at it; freed here for
+# the hold repair of the shift paths, it must not draw setup repair
+# towards a 1 GHz scan enable across the die.
+set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
 repair_timing_helper
