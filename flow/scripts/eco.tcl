@@ -50,6 +50,35 @@ foreach port [get_ports -filter "direction == output"] {
 }
 utl::info FLW 960 "$buffered output ports buffered"
 
+# So does an input port that reaches a gate or a register with no buffer
+# between, as the reset port does where it meets its synchronizer's reset
+# pins. Clock ports keep their trees.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered 0
+foreach port [get_ports -filter "direction == input"] {
+  if { [lsearch -exact $clock_ports [get_full_name $port]] >= 0 } {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  set unbuffered 0
+  foreach pin $loads {
+    if { ![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      set unbuffered 1
+    }
+  }
+  if { !$unbuffered } {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -load_pins $loads -buffer_name port_buffer -net_name port_net
+  incr buffered
+}
+utl::info FLW 962 "$buffered input ports buffered"
+
 repair_design_helper
 repair_timing_helper
 detailed_placement
