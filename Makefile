@@ -87,9 +87,31 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# whole runs, outside CI, once each level is laid out to GDS; the top's run needs the
-# partitions' runs
-signoff:
+# whole runs, outside CI: every level is laid out to GDS, the command runs on the
+# partitions and then the top, and the project's own checks run on their final netlists
+SIGNOFF_CHECKS := scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
+
+signoff: handoff
 	$(MAKE) signoff-bank
 	$(MAKE) signoff-codec
 	$(MAKE) signoff-top
+	$(MAKE) CHECK_STAGE=final $(SIGNOFF_CHECKS)
+
+# hand-off views of every level for chip integration: GDS, abstract, Liberty a corner
+# (partitions), netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+
+define handoff_files
+$(HANDOFF)/$(1): gds-$(1) $(if $(filter top,$(1)),,views-$(1))
+	rm -rf $$@ && mkdir -p $$@
+	cp $(BUILD)/$(1)/pnr/results/6_final.gds $(BUILD)/$(1)/pnr/results/6_final.v \
+		$(BUILD)/$(1)/pnr/results/6_final.spef $(BUILD)/$(1)/pnr/results/6_final.def $$@/
+	cp constraints/zsc_$(1).func.sdc constraints/zsc_$(1).shift.sdc $$@/
+	$(if $(filter top,$(1)),,cp $(BUILD)/$(1)/views/zsc_$(1).lef $(BUILD)/$(1)/views/zsc_$(1)_*.lib $$@/)
+	cd $$@ && sha256sum * > SHA256SUMS
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_files,$(level))))
+
+.PHONY: handoff $(addprefix $(HANDOFF)/,$(LEVELS))
+handoff: $(addprefix $(HANDOFF)/,$(LEVELS))
