@@ -13,7 +13,9 @@ codec_SDC ?= $(CURDIR)/constraints/zsc_codec.func.sdc
 top_NETLIST ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
 top_SDC ?= $(CURDIR)/constraints/zsc_top.func.sdc
 
-# the top places the partitions from the views of their routed layouts
+# the top places the partitions from the views of their routed layouts, and
+# its GDS takes in theirs
+top_GDS_INPUTS = $(foreach level,bank codec,$(PROJECT_BUILD)/$(level)/pnr/results/6_final.gds)
 top_VIEWS = $(foreach level,bank codec,$(addprefix $(PROJECT_BUILD)/$(level)/views/zsc_$(level),.lef _slow.lib _typical.lib _fast.lib))
 
 # scan flops stay free to be sized; flops without a scan twin are barred
@@ -21,7 +23,7 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
 pnr_dir = $(PROJECT_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_dir,$(1))/results
-pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl $(CURDIR)/flow/$(1)/fastroute.tcl) \
+pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl $(CURDIR)/flow/$(1)/fastroute.tcl $(CURDIR)/tools/pnr_$(1).mk $(CURDIR)/tools/pnr_$(1).tcl) \
 	$(if $(filter top,$(1)),,$(CURDIR)/flow/scripts/partition_wire_rc.tcl)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,7 +33,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
 	RESULTS_DIR=$(call pnr_results,$(1)) LOG_DIR=$(call pnr_dir,$(1))/logs \
 	REPORTS_DIR=$(call pnr_dir,$(1))/reports OBJECTS_DIR=$(call pnr_dir,$(1))/objects \
-	DONT_USE_CELLS='$(PNR_DONT_USE)' LEVEL_SDC=$($(1)_SDC)
+	DONT_USE_CELLS='$(PNR_DONT_USE)' LEVEL_SDC=$($(1)_SDC) $($(1)_PNR_VARS)
 
 .PHONY: FORCE
 FORCE:
@@ -73,7 +75,7 @@ $(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_
 $(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pdn.tcl $(CURDIR)/flow/scripts/pdn_*.tcl),do-2_floorplan))
 $(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
-$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl)))
+$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl $(CURDIR)/flow/$(1)/lift_density_limits.tcl)))
 $(eval $(call pnr_stage,$(1),3_4_place_resized,$(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/lift_density_limits.tcl),do-3_place.sdc))
 
@@ -91,7 +93,7 @@ $(eval $(call pnr_stage,$(1),5_2_route,$(call pnr_results,$(1))/5_1_grt.odb,$(CU
 $(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/eco.tcl,\
 	&& $(call orfs,$(1)) do-6_final.sdc do-6_report,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_1_eco))
 
-$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_1_fill.odb
+$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_1_fill.odb $($(1)_GDS_INPUTS)
 	$$(call orfs,$(1)) do-gds
 
 # timing at both corners on the extracted wires, area and the router's counts
