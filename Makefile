@@ -58,7 +58,7 @@ define signoff_targets
 ci-$(1):
 	signoff run signoff/zsc_$(1).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/zsc_$(1).ci
 
-signoff-$(1):
+signoff-$(1): gds-$(1) $(if $(filter top,$(1)),,views-$(1))
 	signoff run signoff/zsc_$(1).toml
 endef
 

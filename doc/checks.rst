@@ -356,7 +356,7 @@ latency over all registers.
 
 The check fails when a partition's mean stands more than 30 ps from the
 top's, at either corner. That is the allowance for the skew of the port
-registers in the partition budgets (``doc/constraints.rst``), and every path
+registers in the partition budgets (Constraints, section Partition budgets), and every path
 between levels runs from a port register of one level to a register of the
 next. It fails on ideal clocks, so it needs ``CHECK_STAGE=final`` and a
 routed top, which did not exist when this was written.

@@ -50,27 +50,30 @@ cells.
      - 34,574 cells with scan flops and the four SRAMs, 10,463 um2, over a core
        of 161.73 x 140.67 um
    * - Strips
-     - 3.5 um
-     - 552 rows, 149.04 um of core
-     - above and below the partitions, for the top's pins and the repeaters
-       next to the partitions' pins; the die is the core and two rows on
-       every side
+     - 3.5 um south, 30 um north
+     - 655 rows, 176.04 um of core
+     - above and below the partitions, for the top's pins, the repeaters of
+       its wires and the writeback bus's last two stages; every partition
+       pin is on the north edge, so the north strip is the taller, and it
+       carries the top's M2 to M5 wiring east and west over the partitions;
+       the die is the core and two rows on every side
    * - West block and hub
      - 50% at the start
-     - 8.80 and 39.85 um
-     - the top's own 3,626 um2 with scan flops over rows of the core's height;
-       the west block takes the share of the register area that its modules
-       hold (18%): the AHB-Lite slave, the register bridge and register file,
-       and the reset synchronizers
+     - 6.70 and 73.01 um
+     - the top's own 3,855 um2 with scan flops over rows of the core's
+       height; the west block takes the share of the register area that its
+       modules hold (16%): the AHB-Lite slave, the register bridge and
+       register file, and the reset synchronizers; the hub is as wide as the
+       760 pipe pins need at two M5 tracks a pin, which is more than its
+       cells need
    * - Channels
      - 4 um
      - 4 um
      - plain channels between bank 0 and bank 1, the codec and bank 2, and
-       bank 2 and bank 3; they carry repeaters and the top's M1 to M5 wiring
-       between partitions
+       bank 2 and bank 3, with no rows: they carry the top's wires only
    * - Die
      -
-     - 712.8 x 150.12 um (4.75:1)
+     - 743.85 x 176.58 um (4.21:1)
      - the sum of the above, and one site that absorbs the track snap of the
        partitions
    * - Pipe pins
@@ -175,14 +178,14 @@ plan's outline and on 3 on the present one.
 Top
 ---
 
-The partitions stand in the plan's order, all in R0, centred in the core's
-height. The 3.5 um strips above and below the partitions keep their rows for
-repeaters next to the partitions' pins, but hold a density limit of 10%
-through global placement: without it the hub's logic thinned out along the
-strips towards each bank's pins, and without the rows the first repeater of
-a partition's output stood up to 90 um away in a channel. The limit is lifted
-before legalization with the scoreboard's. Of the 10,200 cells in the strips
-after placement, 9,400 are buffers and inverters.
+The partitions stand in the plan's order, all in R0, on the south strip.
+The strips above and below them keep their rows for the repeaters next to
+the partitions' pins, but hold a density limit of 10% through global
+placement: without it the hub's logic thinned out along the strips towards
+each bank's pins. The limit is lifted before legalization with the
+scoreboard's. The channels between partitions have no rows: the tap step's
+rows there and their tap and end cells are removed, so that the channels
+carry wires only (see Routing the top).
 
 Quad and result pins are grouped by pipe, pipe 0 westmost, each pipe's 177
 quad pins followed by its 13 result pins. ``clk`` and ``rst_n`` take two
@@ -203,20 +206,104 @@ quads from the hub to each bank's north pins, the fill bus from the codec's
 north pins to all four banks, and the writeback bus back to the codec. The
 flow's wire estimate is therefore set to M6 and M7 at the top. Every
 partition pin is registered inside its partition, so the top's registers
-end the wires. The fill bus register stands at the hub's east side next to
-the codec and drives one broadcast net a bit to all four banks; the
-writeback bus's select and register stand in the middle of the hub; the
-crossbar's output registers move towards their bank, those of bank 0 as far
-as the west block, since each gets 60% of the period on the bank's side and
-the whole period on the hub's.
+end the wires. Two groups of the top's registers stand in the north strip
+over the codec, each held to a region next to the codec pins it serves:
+
+- the fill bus's registers, over the codec's 256 fill data pins (x 369 to
+  400 um), from where one broadcast net a bit runs west to banks 0 and 1
+  and east to banks 2 and 3;
+- the writeback bus's east group, which selects between banks 2 and 3, and
+  its final stage, which selects between the east and the west group and
+  drives the codec's writeback pins, from the east end of the fill data
+  pins to bank 2's writeback pins (x 400 to 515 um).
+
+So the 256-bit beats of banks 2 and 3 never cross the codec to the hub and
+back, and the fill beats cross the codec's west end once. The strips' 10%
+limit is left off over the two groups.
+
+Routing the top
+---------------
+
+Every partition pin is on the partition's north edge, and over a partition
+the top has only M6 and M7, so every wire between partitions comes up into
+the north strip, and its repeaters can stand only there, in the south strip
+or in the hub. The record Top floorplan runs gives the runs that decided
+the following.
+
+- The north strip is 30 um high: at 10 um and at 20 um the strip over the
+  codec's west end, where every wire between the hub and banks 2 and 3
+  passes, stayed above its capacity.
+- The channels have no rows. With rows, the placer put 99 of the
+  scoreboard's registers for banks 2 and 3 and 894 repeaters into the 4 um
+  channel east of the codec, and 1,147 nets crossed a stretch of it with
+  1,264 tracks.
+- The writeback group stands in a band 8 um high along the top of the
+  north strip. The placer keeps other cells out of a group's region, and
+  with a region over the strip's whole height the repeaters of the wires
+  that pass over the codec stood in a column at its west end.
+- Global routing keeps 90% of M6 and M7 (the platform keeps 75% of every
+  layer): over the partitions these two layers carry straight buses with
+  no pin beneath them. In the north strip M2 and M4 keep half their tracks,
+  since they also serve the pins of the repeaters and registers there.
+- The tool's repairs do not buffer nets against switching neighbours,
+  which no limit asks for and sign-off does not time; at global routing
+  these cures had added 24,857 buffers.
+- No repair runs between global and detailed routing. Timing and slews are
+  met after the clock tree, and the repair on the global routes buffered
+  5,480 nets, whose wires crossed the junction of the hub and the codec
+  up to 2,821 times where placement had 1,577. What the routed wires still
+  miss, the ECO stage repairs on the extracted wires.
+
+Clock trees
+-----------
+
+In each partition the tree is built for the registers alone, with clock
+wires estimated on M5 (19 ohm a micron against the platform's average of
+51). The SRAMs' clock pins are taken off the clock before the tree and
+hung afterwards on the net of the leaf buffer nearest to each, one level up
+the tree, so that each SRAM is clocked a buffer earlier than the registers
+around it and its inputs gain that much hold.
+
+At the top the root is the ``clk`` pin at the middle of the north edge.
+Each partition's clock pin is a sink whose insertion delay the partition's
+timing view gives, so the tree reaches it early by that much, and the
+partition's registers are clocked with the top's. The tree is balanced
+with no skew on purpose, within 30 ps. The top's own registers, the
+partitions' and the placement figures come from the clock step's own
+report on the placed layout (slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Latency at the registers
+     - Skew
+   * - Bank (own tree)
+     - 231.9 to 244.5 ps
+     - 12.6 ps
+   * - Codec (own tree)
+     - 261.3 to 265.4 ps
+     - 4.1 ps
+   * - Top, ``clk``, the partitions' pins included
+     - 255.0 to 492.5 ps
+     - 237.6 ps, by design: the partitions' pins are reached early by their
+       insertion delay
+   * - Top, ``hclk``
+     - 320.7 to 321.7 ps
+     - 1.0 ps
+
+Clock skew across the levels, with each partition's registers counted, is
+measured by the flat timing check on the final layouts (see Checks beside
+the testbench, section Clock latency across levels).
 
 Buses over the partitions
 -------------------------
 
-Over a partition the top has only M6 for horizontal wires: 1,906 tracks in
-its 122 um, about 1,780 after the M6 straps. The placed top needs these
-crossings, counted as the nets whose pins lie on both sides of each
-partition's middle:
+Over a partition the top has only M6 for horizontal wires: 2,219 tracks in
+its 142 um, about 2,160 after the M6 straps. The placed top of the layout
+run T13 of the record Top floorplan runs needs these crossings, counted
+as the nets whose pins lie on both sides of each partition's middle; the
+north strip adds its own M2, M4 and M6 tracks beside them.
 
 .. list-table::
    :header-rows: 1
@@ -225,27 +312,24 @@ partition's middle:
      - Nets
      - Share of the M6 tracks left by the straps
    * - Bank 0
-     - 881
-     - 49%
+     - 551
+     - 26%
    * - Bank 1
-     - 1,168
-     - 66%
+     - 1,128
+     - 52%
    * - Codec
-     - 1,607
-     - 90%
+     - 1,139
+     - 53%
    * - Bank 2
-     - 1,153
-     - 65%
+     - 1,091
+     - 51%
    * - Bank 3
-     - 428
-     - 24%
+     - 430
+     - 20%
 
-The codec carries the crossbar's quads to banks 2 and 3 (352 nets), their
-writeback data to the select in the hub (564), the fill bus (266), the
-scoreboard messages (140) and the rest, and global routing of the placed top
-does not close there (see the trial placement record). A select of the
-writeback data for banks 2 and 3 east of the codec would take 282 nets off
-that cut.
+The codec carried 1,607 nets in the trial placement, when the writeback
+data of banks 2 and 3 went to the select in the hub and back; with the
+writeback group over the codec it carries 1,139.
 
 Power grid
 ----------

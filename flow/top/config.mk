@@ -6,7 +6,9 @@ export DESIGN_NICKNAME = top
 export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/zsc_top.func.sdc
 
-# partitions, from the views of their routed layouts
+# partitions, from the views and the GDS of their routed layouts
+export ADDITIONAL_GDS = $(PROJECT_BUILD)/bank/pnr/results/6_final.gds \
+                        $(PROJECT_BUILD)/codec/pnr/results/6_final.gds
 export ADDITIONAL_LEFS = $(PROJECT_BUILD)/bank/views/zsc_bank.lef \
                          $(PROJECT_BUILD)/codec/views/zsc_codec.lef
 SLOW_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/views/zsc_bank_slow.lib \
@@ -25,19 +27,22 @@ export CORE_MARGIN = 0.54
 # Every partition pin is on the partition's north edge, so the top's wires
 # and their repeaters gather over the north strip, which is the taller.
 export SOUTH_STRIP_HEIGHT = 3.5
-export NORTH_STRIP_HEIGHT = 10
+export NORTH_STRIP_HEIGHT = 30
 export LOGIC_UTILIZATION = 50
 export WEST_BLOCK_MODULES = u_regfile u_reg_bridge u_ahb_slave u_fabric_reset u_core_reset
 export CHANNEL_WIDTH = 4
-export EAST_GROUP = u_writeback_bus.east_*
+export WRITEBACK_GROUP = u_writeback_bus.east_* u_writeback_bus.data_q*
+export GROUP_BAND_HEIGHT = 8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/partitions.tcl
 export MACRO_ORIENTATION = R0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export STRIP_DENSITY = 10
 export MACRO_PLACE_HALO = 1 1
+export POST_TAPCELL_TCL = $(FLOW_DIR)/top/channel_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
 
 # placement
 export SCAN_CHAINS = 10:clk 11:hclk
@@ -49,7 +54,6 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/after_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/lift_density_limits.tcl
 export SCOREBOARD_DENSITY = 50
 export PLACE_DENSITY = 0.60
 
@@ -62,3 +66,24 @@ export DONT_BUFFER_PORTS = 1
 export UNCONSTRAINED_ALLOWED = u_bank*/rst_n u_codec/rst_n
 
 include $(FLOW_DIR)/route.mk
+
+# No repair between global and detailed routing. Timing and slews are met
+# after the clock tree; on the global routes the repair found 1,056 slew
+# misses and 4,932 nets near their limits, buffered 5,480 nets, and the
+# wires to and from its 6,057 buffers crossed the junction of the hub and
+# the codec up to 2,821 times where placement had 1,577, so the incremental
+# routing overflowed on 9% of the die. What the routed wires still miss is
+# repaired by the ECO stage on the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Global routing ends with 110 tracks over its adjusted capacity on 109
+# gcell edges, none above the raw tracks, spread over the hub's strip and
+# the codec's west end; detailed routing of that result closed with no
+# violation, so the global route goes on to it rather than stop.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# The partitions' clock pins stay on the tree, which reaches each of them
+# early by the insertion delay that its view gives; the top has no memory
+# of its own to take off the clock.
+export PRE_CTS_TCL =
+

@@ -4,6 +4,12 @@
 # partitions' pins
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# settings of the place-and-route tool that the make include gives, which
+# the database keeps for every later step
+if { [info exists ::env(TOOL_SETTINGS_TCL)] && $::env(TOOL_SETTINGS_TCL) != "" } {
+  source $::env(TOOL_SETTINGS_TCL)
+}
 set units [$block getDbUnitsPerMicron]
 
 proc um2 { master } {
@@ -52,12 +58,19 @@ set margin $::env(CORE_MARGIN)
 set rows [expr { int(ceil(($partition_height + $::env(SOUTH_STRIP_HEIGHT) + $::env(NORTH_STRIP_HEIGHT)) / $row_height)) }]
 set core_height [expr { $rows * $row_height }]
 
-# The channel between the codec and bank 2 holds the writeback bus's east
-# group: its registers, as scan flops, and the select before each, at the
-# logic's utilization, inside the rows that the partitions' halos leave.
+# The writeback bus's last two stages, their registers as scan flops and
+# the gate before each, stand in the north strip between the codec's and
+# bank 2's writeback pins, so their area is not part of the hub's. The
+# channel east of the codec is a plain one.
 set group_area 0.0
 foreach inst [$block getInsts] {
-  if { ![string match $::env(EAST_GROUP) [$inst getName]] } {
+  set member 0
+  foreach pattern $::env(WRITEBACK_GROUP) {
+    if { [string match $pattern [$inst getName]] } {
+      set member 1
+    }
+  }
+  if { !$member } {
     continue
   }
   set master [$inst getMaster]
@@ -65,18 +78,18 @@ foreach inst [$block getInsts] {
     set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   }
   set group_area [expr { $group_area + [um2 $master] }]
-  set data [[$inst findITerm D] getNet]
-  foreach iterm [$data getITerms] {
-    if { [$iterm isOutputSignal] } {
+  set data [$inst findITerm D]
+  if { $data == "NULL" || [$data getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    if { [$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
       set group_area [expr { $group_area + [um2 [[$iterm getInst] getMaster]] }]
     }
   }
 }
-set east_channel [expr { $group_area / ($::env(LOGIC_UTILIZATION) / 100.0) / $core_height + 2 * $::env(MACRO_ROWS_HALO_X) }]
-set east_channel [expr { max($::env(CHANNEL_WIDTH), ceil($east_channel / $site_width) * $site_width) }]
-if { $east_channel > 12 } {
-  utl::error FLW 942 "the channel of the east group would be $east_channel um, over the plan's 12 um"
-}
+set east_channel $::env(CHANNEL_WIDTH)
+set group_width [expr { $group_area / ($::env(LOGIC_UTILIZATION) / 100.0) / ($::env(NORTH_STRIP_HEIGHT) - $::env(MACRO_ROWS_HALO_Y)) }]
 
 set logic_width [expr { ($area - $group_area) / ($::env(LOGIC_UTILIZATION) / 100.0) / $core_height }]
 set west_width [expr { $logic_width * $west_register_area / $register_area }]
@@ -110,6 +123,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $marg
 # group's channel from the block
 odb::dbStringProperty_create $block west_block_width [format "%.3f" $west_width]
 odb::dbStringProperty_create $block east_channel_width [format "%.3f" $east_channel]
-utl::info FLW 941 [format "top's cells %.0f um2 with scan, west block %.2f um (%.0f%% of the registers), hub %.2f um (pipe pins %.1f um), east group %.0f um2 in a channel of %.2f um, die %s (%.2f:1)" \
-  $area $west_width [expr { 100.0 * $west_register_area / $register_area }] $hub_width $pipe_span $group_area $east_channel \
+odb::dbStringProperty_create $block east_group_width [format "%.3f" $group_width]
+utl::info FLW 941 [format "top's cells %.0f um2 with scan, west block %.2f um (%.0f%% of the registers), hub %.2f um (pipe pins %.1f um), writeback group %.0f um2 over %.2f um of the north strip, die %s (%.2f:1)" \
+  $area $west_width [expr { 100.0 * $west_register_area / $register_area }] $hub_width $pipe_span $group_area $group_width \
   $::env(DIE_AREA) [expr { $die_width / $die_height }]]

@@ -52,39 +52,95 @@ foreach name $order {
   set x [expr { $x + [$master getWidth] / double($units) + [dict get $after $name] }]
 }
 
+# The writeback bus's last two stages, the east group that selects between
+# banks 2 and 3 and the final stage that feeds the codec, stand in the
+# north strip between the codec's writeback data pins and bank 2's, so that
+# the 256-bit beats of banks 2 and 3 never cross the codec to the hub and
+# back. Each register and the gate before it join the group's region, a
+# band of GROUP_BAND_HEIGHT along the top of the strip: the placer kept
+# other cells out of a region over the strip's whole height, and the
+# repeaters of the wires that pass over the codec stood in a column at its
+# west end, across which global routing overflowed.
+proc pin_span { inst_name pattern } {
+  set xs {}
+  foreach iterm [[find_partition $inst_name] getITerms] {
+    if { [string match $pattern [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+  }
+  if { $xs == {} } {
+    utl::error FLW 914 "no pins $pattern on $inst_name"
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc hold_group { name patterns west east } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block ${name}_group]
+  $region setRegionType INCLUSIVE
+  set top [[$block getCoreArea] yMax]
+  odb::dbBox_create $region $west [expr { $top - int($::env(GROUP_BAND_HEIGHT) * $units) }] $east $top
+  set members 0
+  foreach inst [$block getInsts] {
+    set member 0
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        set member 1
+      }
+    }
+    if { !$member || [$inst getRegion] != "NULL" } {
+      continue
+    }
+    $region addInst $inst
+    incr members
+    set data [$inst findITerm D]
+    if { $data == "NULL" || [$data getNet] == "NULL" } {
+      continue
+    }
+    foreach iterm [[$data getNet] getITerms] {
+      set driver [$iterm getInst]
+      if { [$iterm isOutputSignal] && [$driver getRegion] == "NULL" && ![[$driver getMaster] isBlock] } {
+        $region addInst $driver
+        incr members
+      }
+    }
+  }
+  if { $members == 0 } {
+    utl::error FLW 917 "no cells of the $name group match $patterns"
+  }
+  utl::info FLW 913 [format "%d cells of the %s group held to the north strip from x %.1f to %.1f um" \
+    $members $name [expr { $west / double($units) }] [expr { $east / double($units) }]]
+}
+
+set west [lindex [pin_span u_codec wb_data*] 0]
+set east [lindex [pin_span u_bank2 wb_data*] 0]
+hold_group writeback $::env(WRITEBACK_GROUP) $west $east
+
 # The strips above and below the partitions keep rows for repeaters next to
 # the partitions' pins, but a low density limit through global placement
-# keeps the hub's logic from thinning out along them.
+# keeps the hub's logic from thinning out along them. The writeback
+# group's stretch of the north strip keeps its full rows.
 set strip_density $::env(STRIP_DENSITY)
 foreach name $order {
   set box [[find_partition $name] getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
   foreach { y_low y_high } [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
-    create_blockage -region [list [expr { [$box xMin] / double($units) }] [expr { $y_low / double($units) }] \
-      [expr { [$box xMax] / double($units) }] [expr { $y_high / double($units) }]] -max_density $strip_density
-  }
-}
-
-# The east group's registers, and the select before each, stand in the
-# channel between the codec and bank 2, within the rows the halos leave;
-# other cells may stand there too.
-set codec_box [[find_partition u_codec] getBBox]
-set bank2_box [[find_partition u_bank2] getBBox]
-set halo [expr { int($::env(MACRO_ROWS_HALO_X) * $units) }]
-set region [odb::dbRegion_create $block east_group]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr { [$codec_box xMax] + $halo }] [$core yMin] [expr { [$bank2_box xMin] - $halo }] [$core yMax]
-set members 0
-foreach inst [$block getInsts] {
-  if { ![string match $::env(EAST_GROUP) [$inst getName]] } {
-    continue
-  }
-  $region addInst $inst
-  incr members
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      $region addInst [$iterm getInst]
-      incr members
+    if { $y_low == [$box yMax] } {
+      set spans {}
+      if { $west > [$box xMin] } {
+        lappend spans [list [$box xMin] [expr { min($west, [$box xMax]) }]]
+      }
+      if { $east < [$box xMax] } {
+        lappend spans [list [expr { max($east, [$box xMin]) }] [$box xMax]]
+      }
+    }
+    foreach span $spans {
+      lassign $span x_low x_high
+      create_blockage -region [list [expr { $x_low / double($units) }] [expr { $y_low / double($units) }] \
+        [expr { $x_high / double($units) }] [expr { $y_high / double($units) }]] -max_density $strip_density
     }
   }
 }
-utl::info FLW 913 "$members cells of the east group held to the channel east of the codec"
+
