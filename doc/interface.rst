@@ -29,7 +29,12 @@ Clocks and resets
    * - ``hreset_n``
      - in
      - Fabric reset, active low, for the AHB-Lite slave and the ``hclk``
-       half of the register bridge.
+       half of the register bridge. As AHB-Lite requires of HRESETn, it may
+       be asserted asynchronously and is released synchronously to
+       ``hclk``: the slave's address phase register takes the port itself
+       as a synchronous reset, so that a transfer in the first cycle after
+       the release is held, while the rest of the fabric half is released
+       through a two-stage synchronizer.
 
 A reset must be held low for at least eight cycles of its own clock. The
 block needs no order between the two resets.

@@ -123,6 +123,13 @@ adjusted capacity and the gcell edges that carry it.
        routed top ended at slow setup -1.4 ps (TNS -2.9 ps), hold +32.2 ps
        slow and +12.7 ps fast, 40,728 cells, no router violation
 
+A run T14 on T13's settings kept 30 ps of setup and a tenth of the slew
+limits in hand in every repair, after the top's first whole sign-off run
+read -25.2 ps where the flow had -1.4 ps. The ECO stage then met setup by
++29.8 ps before its hold repair, which resized 1,912 cells and added 2,171
+hold buffers, and the routed top ended at -17.9 ps by the flow's own
+extraction; the margins were taken back.
+
 The layout of T13 is the committed one: its settings were committed and the
 top was built again from them, with the same figures. The global routing
 overflow it keeps (110 tracks over the adjusted capacity, none over the

@@ -91,6 +91,35 @@ reason = "held while the acknowledge is up; the hclk side reads it only once its
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_bank*.rst_n", "u_codec.rst_n"]
+reason = "each partition releases rst_n through a two-stage synchronizer of its own, which the partition's own run checks as a reset crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["hreset_n"]
+to = ["u_ahb_slave.phase_q"]
+reason = "AHB-Lite releases hreset_n synchronously to hclk (Interface specification, section Clocks and resets), so the address phase register takes the release as a synchronous reset and holds a transfer of the first cycle after it; an asynchronous assertion only clears it a cycle early or late while the slave goes into reset"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_codec.scan_in"]
+modes = ["func"]
+reason = "in func scan_en is 0, so no scan flop takes what the scan inputs carry; the constraints leave their setup unchecked there, which makes them asynchronous, and the shift mode times the chains"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hreset_n"]
 reason = "asserted asynchronously, released through the two-stage reset synchronizer of each level and clock"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every register is a 32-bit word on a word address, and an access of another size ends with ERROR by ahb_hsize alone, so the two byte-address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY both start none, so ahb_htrans[1] alone decides"
