@@ -224,6 +224,10 @@ limit is left off over the two groups.
 Routing the top
 ---------------
 
+.. image:: top_route.png
+   :alt: routed top level, west at the left; the top's wires run in the
+         north strip and over the upper part of the partitions
+
 Every partition pin is on the partition's north edge, and over a partition
 the top has only M6 and M7, so every wire between partitions comes up into
 the north strip, and its repeaters can stand only there, in the south strip
