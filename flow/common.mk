@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS = $(SLOW_MACRO_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/partition_wire_rc.tcl
 
 # floorplan; the partitions stand in one row at the top, all of one height
-export PARTITION_HEIGHT = 142
+export PARTITION_HEIGHT = 126
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

@@ -59,6 +59,20 @@ proc limit { key } {
   return $value
 }
 
+# a goal's bound in the limits file, such as the die area's maximum
+proc goal { figure bound } {
+  set file [open $::env(LIMITS_FILE)]
+  set text [read $file]
+  close $file
+  foreach entry [lrange [split $text "\["] 1 end] {
+    if { [regexp "(?n)^figure *= *\"$figure\"" [string range $entry [string first "\n" $entry] end]] \
+      && [regexp "(?n)^$bound *= *(\\S+)" [string range $entry [string first "\n" $entry] end] -> value] } {
+      return $value
+    }
+  }
+  utl::error FLW 931 "$::env(LIMITS_FILE) has no goal $bound on $figure"
+}
+
 proc macros { } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -133,6 +147,19 @@ result [expr { $max_layer == $top_layer }] routing_layers \
   "signal routing up to $max_layer, specification's top layer $top_layer"
 
 if { $::env(CHECK_STAGE) == "floorplan" } {
+
+  # outline: aspect ratio and die area
+  if { [setting DIE_ASPECT_RANGE] != "" } {
+    lassign [setting DIE_ASPECT_RANGE] low high
+    set width [expr { [$die dx] / double($units) }]
+    set height [expr { [$die dy] / double($units) }]
+    set ratio [expr { $width / $height }]
+    result [expr { $ratio >= $low && $ratio <= $high }] aspect_ratio \
+      [format "die %.2f x %.2f um, %.2f:1 against %s:1 to %s:1" $width $height $ratio $low $high]
+    set area_limit [goal die_area_um2 max]
+    result [expr { $width * $height <= $area_limit }] die_area \
+      [format "%.0f um2 against %s um2 at most" [expr { $width * $height }] $area_limit]
+  }
 
   # starting utilization: netlist, taps and macros over the core
   set area 0.0

@@ -24,6 +24,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top/wire_rc.tcl
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top/outline.tcl
 export CORE_MARGIN = 0.54
+# the specification's outline of about 5:1, held within 5%
+export DIE_ASPECT_RANGE = 4.75 5.25
 # Every partition pin is on the partition's north edge, so the top's wires
 # and their repeaters gather over the north strip, which is the taller.
 export SOUTH_STRIP_HEIGHT = 3.5

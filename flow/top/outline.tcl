@@ -96,8 +96,8 @@ set west_width [expr { $logic_width * $west_register_area / $register_area }]
 set west_width [expr { ceil($west_width / $site_width) * $site_width }]
 set hub_width [expr { ceil(($logic_width - $west_width) / $site_width) * $site_width }]
 
-# The quad and result pins stand over the hub, PIPE_PIN_TRACKS M5 tracks
-# apart, so the hub is at least as wide as they need.
+# The quad and result pins stand over the hub and the north strip beside
+# it, PIPE_PIN_TRACKS M5 tracks apart, so they set no width of their own.
 set pipe_pins 0
 foreach bterm [$block getBTerms] {
   if { [string match quad_* [$bterm getName]] || [string match result_* [$bterm getName]] } {
@@ -106,7 +106,6 @@ foreach bterm [$block getBTerms] {
 }
 set track_pitch [expr { [[[ord::get_db_tech] findLayer M5] getPitch] / double($units) }]
 set pipe_span [expr { $pipe_pins * $::env(PIPE_PIN_TRACKS) * $track_pitch }]
-set hub_width [expr { max($hub_width, ceil($pipe_span / $site_width) * $site_width) }]
 
 # three channels between the five partitions, and one site for the track
 # snap of the partitions

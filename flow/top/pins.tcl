@@ -1,4 +1,4 @@
-# quad and result pins on the north edge in pipe order over the hub; clk
+# quad and result pins on the north edge in pipe order around the hub; clk
 # and rst_n at the middle of the north edge; the L2 pins on the south
 # edge under the codec pins they feed; AHB-Lite, fabric clock and reset and
 # scan on the west edge
@@ -45,9 +45,9 @@ for { set pipe 0 } { $pipe < 4 } { incr pipe } {
   }
 }
 
-# PIPE_PIN_TRACKS M5 tracks a pin, all over the hub, which the die's outline
-# makes as wide as these pins, so that each pin's wire drops straight into
-# the hub's rows
+# PIPE_PIN_TRACKS M5 tracks a pin, centred on the hub; the pins that the
+# hub is too narrow for stand over the north strip beside it, whose rows
+# take their repeaters
 set pin_pitch [expr { $::env(PIPE_PIN_TRACKS) * $track_pitch }]
 set span [expr { [llength $pipe_pins] * $pin_pitch }]
 set x [on_track [expr { $hub_middle - $span / 2 }]]
