@@ -161,3 +161,13 @@ check-floorplan-case: $(call pnr_results,bank)/3_6_place_repair_timing.odb
 	status=$$?; grep -q "^FAIL routing_layers" $(call pnr_dir,bank)/check_case.log && test $$status -ne 0
 
 TEST_STEPS += check-floorplan-case
+
+# the outline check, seen to fail on the top's floorplan given the outline
+# proposed before the freeze
+check-outline-case: $(call pnr_results,top)/2_floorplan.odb
+	$(call orfs,top) run RUN_SCRIPT=$(CURDIR)/tests/cases/top_outline_proposed.tcl RUN_LOG_NAME_STEM=outline_case \
+		CASE_DIR=$(call pnr_dir,top)/outline_case
+	$(call orfs,top) run RESULTS_DIR=$(call pnr_dir,top)/outline_case \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_outline_case CHECK_STAGE=floorplan \
+		LIMITS_FILE=$(CURDIR)/signoff/zsc_top.limits.toml > $(call pnr_dir,top)/outline_case.log 2>&1; \
+	status=$$?; grep "^FAIL aspect_ratio" $(call pnr_dir,top)/outline_case.log && test $$status -ne 0
