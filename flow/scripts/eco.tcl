@@ -3,8 +3,22 @@
 # move, and only their nets are routed again
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# The extraction takes each via's resistance from its cut layer, which the
+# platform's technology LEF leaves at zero, so the cut layers get the
+# platform's own via figures (in kilohms in its RC settings). The database
+# keeps them for the final reports and the partitions' views.
+set rc_settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_settings] \n] {
+  if { [regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms] } {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr { $kilohms * 1000.0 }]
+    utl::info FLW 963 [format "via %s %.1f ohm" $cut [expr { $kilohms * 1000.0 }]]
+  }
+}
+close $rc_settings
 
 # wires as routed
 define_process_corner -ext_model_index 0 X
@@ -79,13 +93,42 @@ foreach port [get_ports -filter "direction == input"] {
 }
 utl::info FLW 962 "$buffered input ports buffered"
 
+# Setup is repaired first, with the margin, and hold on its own after it.
+# Both in one run spent 1,765 hold buffers, most on scan inputs, where
+# hold on its own afterwards needed 3.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Rerouting the repaired nets moves their wires, so each further round
+# repairs what the wires as routed by the round before still miss.
+for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco_$round.spef
+  read_spef $::env(RESULTS_DIR)/6_eco_$round.spef
+  utl::info FLW 964 "ECO round $round on the routed wires"
+  report_worst_slack -max
+  report_worst_slack -min
+
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt -verbose 1
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
