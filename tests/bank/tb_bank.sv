@@ -287,6 +287,90 @@ module tb_bank;
     if (dut.park && dut.lookup_hit[0] && !dut.lookup_present[0]) cov_unfilled_match++;
   end
 
+  // write buffers against the pipeline
+  logic [3:0] stage_valid, stage_valid_before;
+  logic [3:0][9:0] stage_id, stage_id_before;
+  logic [3:0] drains, drains_before;
+  bit held;
+  int hold_cycles = 0, drain_cycles = 0, drain_hold_cycles = 0, words_checked = 0, drain_taken = 0;
+
+  // stages R, D, C and W, each quad known by pipe and tag
+  assign stage_valid = {dut.u_datapath.w_valid === 1'b1, dut.u_datapath.c_valid === 1'b1,
+                        dut.u_datapath.d_valid === 1'b1, dut.u_datapath.r_valid === 1'b1};
+  assign stage_id = {{dut.res_pipe, dut.res_tag}, {dut.u_datapath.c_pipe, dut.u_datapath.c_tag},
+                     {dut.u_datapath.d_quad.pipe, dut.u_datapath.d_quad.tag},
+                     {dut.u_datapath.r_quad.pipe, dut.u_datapath.r_quad.tag}};
+  assign drains = {dut.g_column[1].u_stencil_buffer.drain === 1'b1, dut.g_column[0].u_stencil_buffer.drain === 1'b1,
+                   dut.g_column[1].u_depth_buffer.drain === 1'b1, dut.g_column[0].u_depth_buffer.drain === 1'b1};
+
+  // buffers whose oldest entry is the word that the quad in D looks up
+  logic [3:0] drain_words;
+  assign drain_words = {
+    dut.u_datapath.d_parity && dut.u_datapath.d_stencil
+      && dut.g_column[1].u_stencil_buffer.addr[0] == dut.stencil_lookup_addr,
+    !dut.u_datapath.d_parity && dut.u_datapath.d_stencil
+      && dut.g_column[0].u_stencil_buffer.addr[0] == dut.stencil_lookup_addr,
+    dut.u_datapath.d_parity && dut.g_column[1].u_depth_buffer.addr[0] == dut.depth_lookup_addr,
+    !dut.u_datapath.d_parity && dut.g_column[0].u_depth_buffer.addr[0] == dut.depth_lookup_addr};
+
+  // A quad in R, D or C that is not in the next stage one edge later was held there. No
+  // buffer may drain in that cycle, because the quad held in D may still have to take the
+  // buffered word at the bypass.
+  always @(posedge clk) begin
+    if (rst_n && dut.reset_n === 1'b1) begin
+      held = 0;
+      for (int s = 0; s < 3; s++)
+        if (stage_valid_before[s] && !(stage_valid[s+1] && stage_id[s+1] == stage_id_before[s]))
+          held = 1;
+      if (held) hold_cycles++;
+      if (|drains_before) drain_cycles++;
+      if (dut.u_datapath.d_valid && |(drains & drain_words))
+        drain_taken++;
+      if (held && |drains_before) begin
+        drain_hold_cycles++;
+        fail($sformatf("write buffer drained while the pipeline held (buffers %b, stages R to W %b)",
+                       drains_before, stage_valid_before));
+      end
+    end
+    stage_valid_before <= stage_valid;
+    stage_id_before <= stage_id;
+    drains_before <= drains;
+  end
+
+  // newest copy of every sram word, in quad order: writes as they leave W, and fill beats
+  logic [127:0] depth_newest [2][256];
+  logic [63:0] stencil_newest [2][128];
+
+  always @(posedge clk) begin
+    if (rst_n && dut.reset_n === 1'b1 && dut.u_datapath.c_valid === 1'b1) begin
+      logic [7:0] depth_addr;
+      logic [6:0] stencil_addr;
+      logic [127:0] depth_expected;
+      logic [63:0] stencil_expected;
+      bit parity;
+      parity = dut.u_datapath.c_pos[0];
+      depth_addr = {dut.u_datapath.c_dslot, dut.u_datapath.c_pos[3], dut.u_datapath.c_pos[1], dut.u_datapath.c_pos[2]};
+      stencil_addr = {dut.u_datapath.c_sslot, dut.u_datapath.c_pos[3], dut.u_datapath.c_pos[2]};
+      depth_expected = dut.depth_write[parity] && dut.depth_write_addr == depth_addr
+                       ? dut.depth_write_data : depth_newest[parity][depth_addr];
+      stencil_expected = dut.stencil_write[parity] && dut.stencil_write_addr == stencil_addr
+                         ? dut.stencil_write_data : stencil_newest[parity][stencil_addr];
+      words_checked++;
+      if (dut.u_datapath.c_depth_in !== depth_expected)
+        fail($sformatf("C tests depth slot %0d pos %0d against a stale word", dut.u_datapath.c_dslot,
+                       dut.u_datapath.c_pos));
+      if (dut.u_datapath.c_stencil && dut.u_datapath.c_stencil_in !== stencil_expected)
+        fail($sformatf("C tests stencil slot %0d pos %0d against a stale word", dut.u_datapath.c_sslot,
+                       dut.u_datapath.c_pos));
+    end
+    for (int q = 0; q < 2; q++) begin
+      if (dut.depth_write[q] === 1'b1) depth_newest[q][dut.depth_write_addr] = dut.depth_write_data;
+      if (dut.stencil_write[q] === 1'b1) stencil_newest[q][dut.stencil_write_addr] = dut.stencil_write_data;
+      if (dut.depth_fill === 1'b1) depth_newest[q][dut.depth_fill_addr] = dut.depth_fill_data[q];
+      if (dut.stencil_fill === 1'b1) stencil_newest[q][dut.stencil_fill_addr] = dut.stencil_fill_data[q];
+    end
+  end
+
   int reset_cycles = 0;
   always @(posedge clk) begin
     reset_cycles <= rst_n ? 0 : reset_cycles + 1;
@@ -692,6 +776,8 @@ module tb_bank;
              cov_c_bypass, cov_d_from_w, cov_d_from_buffer, cov_cancel);
     $display("coverage: parked behind %0d, release beside same-tile quad at I %0d, park and present together %0d, unfilled match %0d",
              cov_behind, cov_release_race, cov_park_present, cov_unfilled_match);
+    $display("pipeline: %0d cycles held, %0d with a buffer drain, %0d with both; %0d words checked in C, %0d taken in D as they drained",
+             hold_cycles, drain_cycles, drain_hold_cycles, words_checked, drain_taken);
     if (expected.size() != 0) fail("results missing");
     if (errors == 0) $display("PASS seed %0d", seed);
     else $display("FAIL seed %0d: %0d errors", seed, errors);
