@@ -4,7 +4,7 @@ VERIFY_DEPTHS := 6 12
 VERIFY_DEPTH_RUNS := wait_queue workload
 ECO1_PATCH := eco/eco1/release_term.patch
 
-.PHONY: bench-depths bench-eco1 xcheck verify-cases verify-force
+.PHONY: bench-depths bench-eco1 bench-bank xcheck verify-cases verify-force
 
 verify-force:
 
@@ -91,6 +91,39 @@ $(VERIFY)/eco1/patch_files: $(ECO1_PATCH)
 bench-eco1: $(VERIFY)/eco1/bench/Vzsc_tb
 	@tools/run_bench.sh $< $(VERIFY)/eco1/runs eco1 $(VERIFY_BENCH_RUNS)
 
+# bank bench, one bank against models of its neighbours
+BANK_BENCH_RTL := $(patsubst rtl/%,%,$(call verify_design_files,designs/zsc_bank.json)) \
+	macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
+BANK_BENCH_SIM = poppy sim --threads 2 --build-threads 2 --top tb_bank
+
+# name:seed:plusargs, with commas between the plusargs
+BANK_BENCH_RUNS := random:1: streams:2:+stream=1 eco1:3:+eco1=1 slow_neighbours:4:+fill_delay=80,+grant_delay=30 \
+	refusals:5:+refuse=30,+flushes=1 reset:6:+inval=1,+midreset=1 few_tiles:7:+tiles=12 many_tiles:8:+tiles=200
+
+# A run passes on exit 0 with its PASS line and no error line; poppy's --seed seeds every
+# process of the bench, +seed only its main one.
+# $(1) rtl folder, $(2) output folder, $(3) runs
+define bank_bench_runs
+mkdir -p $(2); \
+failed=0; \
+for entry in $(3); do \
+	name=$${entry%%:*}; rest=$${entry#*:}; seed=$${rest%%:*}; plusargs=$$(echo "$${rest#*:}" | tr , ' '); \
+	timeout 120 $(BANK_BENCH_SIM) --seed $$seed $(addprefix $(1)/,$(BANK_BENCH_RTL)) tests/bank/tb_bank.sv \
+		+seed=$$seed $$plusargs > $(2)/$$name.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^PASS seed' $(2)/$$name.log && ! grep -q '^ERROR' $(2)/$$name.log; then \
+		echo "PASS bank $$name: $$(grep -m 1 '^pipeline:' $(2)/$$name.log)"; \
+	else \
+		failed=$$((failed + 1)); \
+		echo "FAIL bank $$name: exit $$status: $$(grep -m 1 -E '^(ERROR|FAIL)' $(2)/$$name.log)"; \
+	fi; \
+done; \
+test $$failed -eq 0
+endef
+
+bench-bank:
+	@$(call bank_bench_runs,$(VERIFY_RTL),$(VERIFY)/bank,$(BANK_BENCH_RUNS))
+
 # four-state reset check
 # $(1) rtl folder, $(2) output folder
 define verify_xcheck_run
@@ -133,5 +166,15 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@echo "== ECO patch that reaches into the bank"
 	@test "$(call verify_patch_files,tests/cases/depth_bank_own_wait_depth.patch)" != "$(VERIFY_ECO1_FILES)"
 	@echo "$(call verify_patch_files,tests/cases/depth_bank_own_wait_depth.patch) is not $(VERIFY_ECO1_FILES)"
+
+	@echo "== bank pipeline held while its write buffers drain"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/bank_drain_on_hold patch tests/cases/bank_drain_on_hold.patch
+	@! ( $(call bank_bench_runs,$(VERIFY_CASES)/bank_drain_on_hold/rtl,$(VERIFY_CASES)/bank_drain_on_hold,random:1:) )
+	@grep -m 1 ': write buffer drained while the pipeline held' $(VERIFY_CASES)/bank_drain_on_hold/random.log
+
+	@echo "== bank bypass that misses a write as it drains"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/bank_bypass patch tests/cases/bank_bypass_misses_drain.patch
+	@! ( $(call bank_bench_runs,$(VERIFY_CASES)/bank_bypass/rtl,$(VERIFY_CASES)/bank_bypass,random:1:) )
+	@grep -m 1 ': C tests [a-z]* slot [0-9]* pos [0-9]* against a stale word' $(VERIFY_CASES)/bank_bypass/random.log
 
 	@echo "every bad case was refused"
