@@ -31,6 +31,11 @@ VERIFY_ELABORATE = verilator --lint-only -Wno-lint -Wno-style --top-module zsc_t
 
 VERIFY_XCHECK_SIM = poppy sim --threads 2 --build-threads 2 --top zsc_xcheck_tb
 
+# one run of the top-level testbench in four states on a copy of the rtl
+# $(1) copy, $(2) run, $(3) log
+verify_top_run = poppy sim --threads 2 --build-threads 2 +incdir+tb --top zsc_tb $(call verify_copy_rtl,$(1)/rtl) \
+	$(VERIFY_BENCH_SOURCES) +test=$(2) +seed=1 +period_ns=1.0 > $(3) 2>&1
+
 # copy of the rtl and the bench built on it
 # $(1) copy, $(2) changes for scripts/rtl_copy.sh, $(3) further inputs
 define verify_bench_copy
@@ -166,6 +171,21 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@echo "== ECO patch that reaches into the bank"
 	@test "$(call verify_patch_files,tests/cases/depth_bank_own_wait_depth.patch)" != "$(VERIFY_ECO1_FILES)"
 	@echo "$(call verify_patch_files,tests/cases/depth_bank_own_wait_depth.patch) is not $(VERIFY_ECO1_FILES)"
+
+	@echo "== register bridge that keeps its request through a core reset"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/request_kept patch tests/cases/reset_bridge_request_kept.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/request_kept,core_reset,$(VERIFY_CASES)/request_kept/core_reset.log)
+	@grep -m 1 '^error: after a core reset and one quad, bank 0 counts 4096 hits' $(VERIFY_CASES)/request_kept/core_reset.log
+
+	@echo "== AHB-Lite address phase released by the synchronized fabric reset"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/address_phase patch tests/cases/reset_address_phase_synchronized.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/address_phase,fabric_reset,$(VERIFY_CASES)/address_phase/fabric_reset.log)
+	@grep -m 1 '^error: the first read of ID after hreset_n rose gave' $(VERIFY_CASES)/address_phase/fabric_reset.log
+
+	@echo "== register bridge whose write data is cleared by the fabric reset"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/data_cleared patch tests/cases/reset_bridge_data_cleared.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/data_cleared,fabric_reset,$(VERIFY_CASES)/data_cleared/fabric_reset.log)
+	@grep -m 1 '^error: DRAW_FRONT\[3\] reads .* was cut by hreset_n' $(VERIFY_CASES)/data_cleared/fabric_reset.log
 
 	@echo "== bank pipeline held while its write buffers drain"
 	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/bank_drain_on_hold patch tests/cases/bank_drain_on_hold.patch
