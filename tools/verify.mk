@@ -157,6 +157,11 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@! ( $(call verify_xcheck_run,$(VERIFY_CASES)/bank_res_valid/rtl,$(VERIFY_CASES)/bank_res_valid) )
 	@grep -q '^unknown: dut.res_valid' $(VERIFY_CASES)/bank_res_valid/xcheck.log
 
+	@echo "== codec read credit count without reset"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/read_credits patch tests/cases/xcheck_read_credits_no_reset.patch
+	@! ( $(call verify_xcheck_run,$(VERIFY_CASES)/read_credits/rtl,$(VERIFY_CASES)/read_credits) )
+	@grep -q '^unknown: l2_rreq_valid' $(VERIFY_CASES)/read_credits/xcheck.log
+
 	@echo "== bank with its own WAIT_DEPTH"
 	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/bank_depth depth 12 patch tests/cases/depth_bank_own_wait_depth.patch
 	@! $(VERIFY_ELABORATE) +define+EXPECTED_WAIT_DEPTH=12 $(call verify_copy_rtl,$(VERIFY_CASES)/bank_depth/rtl) \
