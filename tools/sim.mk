@@ -10,7 +10,7 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-
 	--top-module zsc_tb -Itb
 TB_POPPY := poppy sim --threads 2 --build-threads 2 -f tb/zsc_tb.f --top zsc_tb
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-fourstate
 
 $(TB)/verilator/Vzsc_tb: tb/zsc_tb.f $(TB_SOURCES)
 	@rm -rf $(@D)
@@ -37,5 +37,5 @@ endef
 bench: $(TB)/verilator/Vzsc_tb
 	$(call tb_runs,$(TB)/verilator/runs,$<)
 
-bench-poppy:
+bench-fourstate:
 	$(call tb_runs,$(TB)/poppy/runs,$(TB_POPPY))
