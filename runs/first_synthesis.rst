@@ -83,10 +83,15 @@ at the top, the five partition instances.
 Each wait-queue entry costs the bank 700 to 900 cells and the top about
 250, for its scoreboard entries. At 6 entries the bank is 46% above the
 plan's 22,000 cells, so the plan's estimate was low at every depth, and 6
-is the accepted depth nearest to it. The locked ceilings (1.5 times 44,000,
-40,000 and 24,000 cells) are far off at every depth. The slack moves
-between depths with the synthesis draw more than with the queue, and every
-level was estimated to meet 1 GHz after layout to within a few ps.
+is the accepted depth nearest to it. The specification's locked cell
+limits are 44,000 for the bank, 40,000 for the codec and 24,000 for the
+top's own cells. The bank and the codec stay under theirs at every depth.
+The top's own cells, the counts above less the five partition instances,
+were 28,044 at 6 entries and 32,259 at 12, over its limit at every depth in
+this run. The sign-off command's size check allows 1.5 times each limit
+(36,000 for the top), so that check does not show this excess. The slack
+moves between depths with the synthesis draw more than with the queue, and
+every level was estimated to meet 1 GHz after layout to within a few ps.
 
 The worst paths were the bank's tag lookup into the fill request, the
 codec's fill-request queues and the top's return path. No level is above 8%
@@ -126,5 +131,6 @@ With ``WAIT_DEPTH`` at 6 and the RTL of 53c1084, synthesis gives:
      - -676
      - 2.1%
 
-The top's worst path is now in the register file's 32-bit event counters,
-and the codec's in the tile-state cache's dirty bits.
+The top's own cells are now 22,386, under its limit of 24,000. The top's
+worst path is in the register file's 32-bit event counters, and the codec's
+in the tile-state cache's dirty bits.
