@@ -1,10 +1,10 @@
 Checks beside the testbench
 ===========================
 
-Three make targets check what the top-level testbench's own runs can't: the
+Four make targets check what the top-level testbench's own runs can't: the
 wait queue at the ends of its accepted range, the base banks under the ECO 1
-release term, and the state of the control outputs after reset in a
-four-state simulation. Each target builds in ``build/verify/`` from the
+release term, the bank's write buffers against its pipeline, and the state
+of the control outputs through resets in a four-state simulation. Each target builds in ``build/verify/`` from the
 working tree, never changes ``rtl/``, and fails when any of its runs fails,
 or when a tool, file or run is missing or times out.
 
@@ -20,12 +20,17 @@ or when a tool, file or run is missing or times out.
    * - ``make bench-eco1``
      - design review D7: every testbench run with the ECO 1 release term
      - about 60 s
+   * - ``make bench-bank``
+     - the bank's write buffers: no buffer drains while the pipeline holds,
+       and stage C tests the newest copy of each SRAM word
+     - a few seconds
    * - ``make xcheck``
-     - no unknown control output after reset
+     - no unknown control output through resets with traffic in flight
      - a few seconds
    * - ``make verify-cases``
-     - each check above refuses a bad input
-     - under a minute
+     - each check above, and ``core_reset`` and ``fabric_reset``, refuse a
+       bad input
+     - about a minute
 
 ``VERIFY_RTL=folder`` runs the checks on another copy of the RTL.
 
@@ -132,12 +137,21 @@ stencil slot left unfilled by such a release (the case of D7) occur in
 Four-state reset check
 ----------------------
 
-``tests/xcheck/zsc_xcheck_tb.sv`` drives every input of ``zsc_top`` to a
-known value, holds both resets low for 24 ``clk`` cycles with both clocks
-running, and releases them together. The simulator runs in four-state mode
-from unknown registers. On every falling ``clk`` edge of the last 8 cycles of
-reset and of the 400 cycles after it, none of the signals below may be X or
-Z.
+``tests/xcheck/zsc_xcheck_tb.sv`` runs ``zsc_top`` in four-state mode from
+unknown registers with traffic at every port. Each pipe offers quads from
+time 0, through the first reset, and holds each until ``quad_ready`` takes
+it. An L2 slice gives eight credits of each kind from the fourth ``clk``
+cycle after ``rst_n`` rises, returns reads out of order after 2 to 17
+cycles and acknowledges writes in order, and the AHB-Lite master writes the
+configuration and then reads registers and starts flushes. The bench holds
+both resets low for 24 ``clk`` cycles and releases them. Later it lowers
+``rst_n`` alone between ``clk`` edges for 24 cycles while L2 requests are
+outstanding, and then ``hreset_n`` alone for 12 ``hclk`` cycles after the
+first wait state of a draw-state write. On every falling ``clk`` edge from
+the eighth-last cycle of the first reset to the end of the run, none of the
+signals below may be X or Z. A run in which fewer than 1,000 quads are
+taken, or no L2 read or write is made, fails as too little traffic to
+judge.
 
 .. list-table::
    :header-rows: 1
@@ -161,16 +175,88 @@ are read on the top's nets that connect to them. This matters because the
 top gates ``result_valid`` and ``quad_ready`` with its synchronized reset,
 which hides an unknown bank output at the top's ports.
 
-The inputs stay idle, so a register without reset whose value reaches an
-output only through traffic is not found. The codec's L2 read credit count
-without its reset passes this check, because no read is requested while the
-block is idle.
+On the RTL of this commit the run checked 23,942 ``clk`` cycles, in which
+1,721 quads were taken and the block made 2,932 L2 reads and 492 L2
+writes, with no unknown value. A draw-state write takes about 550 cycles
+under this traffic, because it waits for the quads of its slot, which makes
+the run long. An unknown value is found only where it reaches one of the
+signals above, so a register without reset that holds a stale but known
+value after a reset in mid-traffic is left to the testbench.
+
+Bank bench
+----------
+
+``tests/bank/tb_bank.sv`` runs one ``zsc_bank`` against models of the
+crossbar, the scoreboard and the codec. It checks every result mask against
+a reference of the tiles and, after a final flush, every written-back pixel
+against an L2 model, and it reaches inside the bank, which the top-level
+testbench never does. Two of its checks hold the write buffers to the
+pipeline:
+
+- A quad in R, D or C that is not in the next stage one edge later counts
+  as held, and a write buffer that drains in such a cycle fails the run.
+  This is the rule that the pipeline model's drain-on-hold variant breaks
+  (Protocol models, section Findings and decisions).
+- The bench keeps the newest copy of every SRAM word in quad order, from
+  the writes that leave W and from the fill beats. The word that C tests
+  must equal it, or the write of that word in W in the same cycle.
+
+``make bench-bank`` runs eight configurations of 20,000 quads each. Every
+run passed on the RTL of this commit, with no held cycle, and every word
+that C tested matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Options
+     - Cycles with a drain
+     - Words that D took from a buffer as it drained
+   * - ``random``
+     - none
+     - 3,443
+     - 537
+   * - ``streams``
+     - Morton streams over eight tiles
+     - 0
+     - 0
+   * - ``eco1``
+     - ECO 1 release term
+     - 3,610
+     - 597
+   * - ``slow_neighbours``
+     - fills after 80 to 160 cycles, writeback grants after 30 to 60
+     - 2,187
+     - 459
+   * - ``refusals``
+     - 30% of evictions refused, flushes during traffic
+     - 3,500
+     - 577
+   * - ``reset``
+     - an invalidate and a reset in mid-traffic
+     - 4,297
+     - 701
+   * - ``few_tiles``
+     - 12 tiles
+     - 3,388
+     - 683
+   * - ``many_tiles``
+     - 200 tiles
+     - 3,535
+     - 556
+
+The last column counts the race that the rule guards against in this RTL:
+a buffered write leaves for the SRAM in the same cycle in which the quad in
+D takes it at the bypass. The ``streams`` run alternates the SRAMs, so its
+buffers never fill and it exercises neither check.
 
 Bad cases
 ---------
 
 ``make verify-cases`` applies each patch in ``tests/cases/`` to a copy of
-the RTL and expects the check to fail with the message given here.
+the RTL and expects the check to fail with the message given here. The
+bank bench and the reset runs of the testbench run in the four-state
+simulator there, at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +267,15 @@ the RTL and expects the check to fail with the message given here.
    * - ``xcheck_pipe_input_no_reset.patch``: a pipe input's second buffer
        valid without reset
      - ``xcheck``
-     - ``unknown: quad_ready = xxxx 6 cycles after reset``
+     - ``unknown: quad_ready = xxxx after the first reset, cycle 7``
    * - ``xcheck_bank_res_valid_no_reset.patch``: the bank's ``res_valid``
        pin register without reset
      - ``xcheck``
-     - ``unknown: dut.res_valid = xxxx in reset``
+     - ``unknown: dut.res_valid = xxxx in the first reset, cycle 17``
+   * - ``xcheck_read_credits_no_reset.patch``: the codec's L2 read credit
+       count without reset
+     - ``xcheck``
+     - ``unknown: l2_rreq_valid = x after the first reset, cycle 26``
    * - ``depth_bank_own_wait_depth.patch`` at ``WAIT_DEPTH`` 12: the wait
        queue with its own depth of 8
      - ``bench-depths`` elaboration
@@ -196,10 +286,40 @@ the RTL and expects the check to fail with the message given here.
    * - an ECO patch that changes ``rtl/bank/zsc_bank_wait_queue.sv``
      - ``bench-eco1``
      - refused before the copy is made
+   * - ``bank_drain_on_hold.patch``: stages R to W hold while a fill beat
+       meets their read or write, and the write buffers go on draining
+     - bank bench, ``random``
+     - ``write buffer drained while the pipeline held (buffers 0100,
+       stages R to W 1110)`` at cycle 11,698
+   * - ``bank_bypass_misses_drain.patch``: the quad in D misses a buffered
+       write in the cycle in which it drains
+     - bank bench, ``random``
+     - ``C tests stencil slot 5 pos 9 against a stale word`` at cycle 413
+   * - ``reset_bridge_request_kept.patch``: the register bridge keeps its
+       request when the core goes down
+     - ``core_reset``
+     - ``error: after a core reset and one quad, bank 0 counts 4096 hits
+       and 1 misses``
+   * - ``reset_address_phase_synchronized.patch``: the AHB-Lite address
+       phase register takes the synchronized fabric reset
+     - ``fabric_reset``
+     - ``error: the first read of ID after hreset_n rose gave 00000000 with
+       response 0``
+   * - ``reset_bridge_data_cleared.patch``: the fabric reset clears the
+       bridge's write data
+     - ``fabric_reset``
+     - ``error: DRAW_FRONT[3] reads 00000000 after a write of 02480898 was
+       cut by hreset_n; it held 0fe7f60e``
 
 The second case is the fault that the bank's ``res_valid`` once had. Only
 the bank output check finds it, since ``result_valid`` stays known at the
-top's port.
+top's port. The third passed the earlier check, whose inputs stayed idle.
+The earlier ``core_reset`` and ``fabric_reset``, which lowered their reset
+after a fixed delay, passed the first and the third reset patches.
+
+The drain-on-hold patch also loses the word that D read when an eviction
+read on the other plane falls in a hold, so not every stale word that
+follows its first message comes from a drain.
 
 Scan shift
 ----------

@@ -152,8 +152,9 @@ Second reading
      - high
      - A slot stays locked, so neither evicted nor refilled, until every
        buffered write to it has reached the SRAM.
-     - bank unit bench (write-buffer runs); pipeline model (invariant on
-       buffered writes)
+     - ``make bench-bank`` (the word that C tests against the newest copy
+       of each SRAM word, with evictions and refills in six of its eight
+       configurations); pipeline model (invariant on buffered writes)
    * - R2
      - The scoreboard releases quad A and drops it while the bank still
        holds A's queue entry. Quad B of the same tile parks behind A, and

@@ -216,18 +216,24 @@ period after the rising edge, clear of the clock gates inside the design.
        by a flush.
      - R4
    * - ``core_reset``
-     - ``rst_n`` alone falls between edges with quads, reads and writes in
-       flight; AHB-Lite transfers end in a two-cycle ERROR meanwhile. In the
-       first cycle after it rises every pipe offers a quad and the AHB-Lite
-       master starts a read, and the L2 slice restarts with one credit of
-       each kind. Reset values and counters are checked, then traffic and a
-       flush.
+     - ``rst_n`` alone falls between ``clk`` edges just after the first wait
+       state of an AHB-Lite write to bank 0's ``HITS``, with quads
+       outstanding and L2 writes unacknowledged. The write may end OKAY or
+       with ERROR, and the counter reads 0 after the reset either way.
+       AHB-Lite transfers end in a two-cycle ERROR while ``rst_n`` is low.
+       In the first cycle after it rises every pipe offers a quad and the
+       AHB-Lite master starts a read, and the L2 slice restarts with one
+       credit of each kind. Reset values and counters are checked, then
+       traffic and a flush.
      -
    * - ``fabric_reset``
-     - ``hreset_n`` alone falls during a draw-state write while traffic
-       runs; results go on, the register holds its old or new value, a read
-       in the first cycle after the reset is served, the configuration is
-       kept, and a write in the first cycle after a second reset completes.
+     - While traffic runs, ``hreset_n`` alone falls 0.7 ns after wait state
+       1 of a draw-state write, then after wait state 2 of the next, and so
+       on until a write ends before its wait state (14 windows at seed 1).
+       Results go on, and the register holds its old or new value. Each
+       time ``hreset_n`` rises 0.2 ns after an ``hclk`` edge, and a read of
+       ``ID`` or a write has its address phase sampled at the next edge and
+       is served. The configuration is kept.
      -
 
 Fault detection
@@ -242,6 +248,10 @@ flush. Increment with saturation that wraps is caught by ``evictions`` and
 ``workload``, whose random depths rarely meet the stored ones. Strobes of
 0xFF for a single-plane line are caught by ``formats`` and ``evictions`` at
 the write, and a return window of 17 by ``window`` and ``evictions``.
+``core_reset`` catches a register bridge that keeps its request through a
+core reset, and ``fabric_reset`` an AHB-Lite address phase released by the
+synchronized fabric reset and write data that the fabric reset clears
+(Checks beside the testbench, section Bad cases).
 
 The sign-off's mutants were answered check by check. The exact counters
 catch a slot seen as parked while other quads are. The draw-state rounds
@@ -260,7 +270,7 @@ that stick or stop moving. Random slopes of the single-plane tiles in
 
 Verilator keeps only the first function call of an assignment pattern, so
 ``standard_slots`` left every draw-state word but the first at 0 in
-Verilator while Poppy set them all. It now sets one word a statement, and
+Verilator while the four-state simulator set them all. It now sets one word a statement, and
 the runs that use the standard slots test every depth function and
 stencil operation in both simulators.
 
@@ -300,3 +310,20 @@ Known misses
 - The codec looks a tile-state line up for depth and for stencil in turn,
   and both share one line of its cache, so fills of both planes rarely hit
   it; the cache is reached mostly after writebacks.
+- The bank's stages R to W never hold. T stalls instead, issuing a quad
+  only while its SRAM has at most one write outstanding, and each write
+  buffer has two entries. The pipeline model's rule that no write buffer
+  drains while the pipeline holds is therefore met because its premise
+  never arises: the bank bench counts no held cycle in any of its eight
+  configurations (Checks beside the testbench, section Bank bench). The
+  model checks one-entry buffers that freeze the whole pipeline, as the
+  design specification describes them, so the RTL's count of outstanding
+  writes rests on simulation and on the write buffer's overflow assertion.
+- ``core_reset`` lowers ``rst_n`` in one window a run, just after the first
+  wait state of its AHB-Lite write. ``fabric_reset`` sweeps the ``hclk``
+  wait states of one write, but the point of the ``clk`` domain inside
+  each window follows from the bench's fixed phase between the clocks.
+- The four-state reset check sees a register without reset only where its
+  unknown value reaches a control output. After a reset in mid-traffic
+  such a register holds a known, stale value, which only the testbench's
+  checks can judge.
