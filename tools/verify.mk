@@ -203,3 +203,4 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@grep -m 1 ': C tests [a-z]* slot [0-9]* pos [0-9]* against a stale word' $(VERIFY_CASES)/bank_bypass/random.log
 
 	@echo "every bad case was refused"
+TEST_STEPS += bench-bank xcheck verify-cases
