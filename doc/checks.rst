@@ -4,9 +4,10 @@ Checks beside the testbench
 Four make targets check what the top-level testbench's own runs can't: the
 wait queue at the ends of its accepted range, the base banks under the ECO 1
 release term, the bank's write buffers against its pipeline, and the state
-of the control outputs through resets in a four-state simulation. Each target builds in ``build/verify/`` from the
-working tree, never changes ``rtl/``, and fails when any of its runs fails,
-or when a tool, file or run is missing or times out.
+of the control outputs through resets in a four-state simulation. Each
+target builds in ``build/verify/`` from the working tree, never changes
+``rtl/``, and fails when any of its runs fails, or when a tool, file or run
+is missing or times out.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +176,7 @@ are read on the top's nets that connect to them. This matters because the
 top gates ``result_valid`` and ``quad_ready`` with its synchronized reset,
 which hides an unknown bank output at the top's ports.
 
-On the RTL of this commit the run checked 23,942 ``clk`` cycles, in which
+On the RTL of this commit ``make xcheck`` checked 23,942 ``clk`` cycles, in which
 1,721 quads were taken and the block made 2,932 L2 reads and 492 L2
 writes, with no unknown value. A draw-state write takes about 550 cycles
 under this traffic, because it waits for the quads of its slot, which makes
@@ -201,9 +202,9 @@ pipeline:
   the writes that leave W and from the fill beats. The word that C tests
   must equal it, or the write of that word in W in the same cycle.
 
-``make bench-bank`` runs eight configurations of 20,000 quads each. Every
-run passed on the RTL of this commit, with no held cycle, and every word
-that C tested matched.
+``make bench-bank`` runs eight configurations of 20,000 quads each (25,000
+with the invalidate). Every run passed on the RTL of this commit, with no
+held cycle, and every word that C tested matched.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +248,8 @@ that C tested matched.
 
 The last column counts the race that the rule guards against in this RTL:
 a buffered write leaves for the SRAM in the same cycle in which the quad in
-D takes it at the bypass. The ``streams`` run alternates the SRAMs, so its
-buffers never fill and it exercises neither check.
+D takes it at the bypass. The ``streams`` run alternates the SRAMs, so no
+write waits in a buffer there, and only the bypass from W is exercised.
 
 Bad cases
 ---------
@@ -313,9 +314,11 @@ simulator there, at seed 1.
 
 The second case is the fault that the bank's ``res_valid`` once had. Only
 the bank output check finds it, since ``result_valid`` stays known at the
-top's port. The third passed the earlier check, whose inputs stayed idle.
-The earlier ``core_reset`` and ``fabric_reset``, which lowered their reset
-after a fixed delay, passed the first and the third reset patches.
+top's port. The third passes the earlier form of the check, whose inputs
+stayed idle. The earlier ``core_reset``, with no AHB-Lite transfer in
+flight at its reset, and the earlier ``fabric_reset``, which lowered
+``hreset_n`` a fixed time after its write began, pass the first and the
+third reset patches in the four-state simulator.
 
 The drain-on-hold patch also loses the word that D read when an eviction
 read on the other plane falls in a hold, so not every stale word that
