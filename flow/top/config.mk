@@ -89,3 +89,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # of its own to take off the clock.
 export PRE_CTS_TCL =
 
+
+# Two ECO rounds at the top: a third, chasing the last picoseconds of the
+# setup margin, added 4,854 buffers of one inverter drive whose wires broke
+# the slew limit at 14 pins in sign-off (record Top closure runs, run C6).
+export ECO_ROUNDS = 2
