@@ -7,8 +7,12 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/zsc_top.func.sdc
 
 # partitions, from the views and the GDS of their routed layouts
-export ADDITIONAL_GDS = $(PROJECT_BUILD)/bank/pnr/results/6_final.gds \
-                        $(PROJECT_BUILD)/codec/pnr/results/6_final.gds
+# The top takes in copies of the partitions' GDS whose via cells carry the
+# partition's name. The merge joins cells of one name, and each level names
+# its grid's vias by layers and size alone, so the partitions' 120 x 96 nm
+# M4 pad of VIA45_1_2_58_58 was drawn into every via stack of the top.
+export ADDITIONAL_GDS = $(PROJECT_BUILD)/top/pnr/partitions/zsc_bank.gds \
+                        $(PROJECT_BUILD)/top/pnr/partitions/zsc_codec.gds
 export ADDITIONAL_LEFS = $(PROJECT_BUILD)/bank/views/zsc_bank.lef \
                          $(PROJECT_BUILD)/codec/views/zsc_codec.lef
 SLOW_MACRO_LIB_FILES = $(PROJECT_BUILD)/bank/views/zsc_bank_slow.lib \
