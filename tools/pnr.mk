@@ -14,9 +14,13 @@ top_NETLIST ?= $(PROJECT_BUILD)/top/synth/zsc_top.v
 top_SDC ?= $(CURDIR)/constraints/zsc_top.func.sdc
 
 # the top places the partitions from the views of their routed layouts, and
-# its GDS takes in theirs
-top_GDS_INPUTS = $(foreach level,bank codec,$(PROJECT_BUILD)/$(level)/pnr/results/6_final.gds)
+# its GDS takes in copies of theirs with the via cells renamed
+top_GDS_INPUTS = $(foreach level,bank codec,$(PROJECT_BUILD)/top/pnr/partitions/zsc_$(level).gds)
 top_VIEWS = $(foreach level,bank codec,$(addprefix $(PROJECT_BUILD)/$(level)/views/zsc_$(level),.lef _slow.lib _typical.lib _fast.lib))
+
+$(PROJECT_BUILD)/top/pnr/partitions/zsc_%.gds: $(PROJECT_BUILD)/%/pnr/results/6_final.gds $(CURDIR)/flow/scripts/partition_gds.py
+	@mkdir -p $(@D)
+	klayout -zz -r $(CURDIR)/flow/scripts/partition_gds.py -rd in_gds=$< -rd out_gds=$@
 
 # scan flops stay free to be sized; flops without a scan twin are barred
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
