@@ -1,7 +1,8 @@
 Floorplan
 =========
 
-The die is about 713 x 150 um, near the plan's 5:1. From west to east it
+The die is 791.64 x 160.65 um (127,177 um2), at 4.93:1 near the plan's
+5:1, and this outline is frozen. From west to east it
 holds the west block, bank 0, bank 1, the hub, the codec, bank 2 and bank 3.
 The banks and the codec are hardened partitions, placed at the top from the
 abstracts and timing views of their routed layouts. The top's own logic
@@ -31,27 +32,32 @@ cells.
      - Value
      - Derivation
    * - Partition height
-     - 142 um
-     - 521 rows, 140.67 um of core
-     - the codec carries the most nets across it at the top on M6, the only
-       horizontal layer over a partition: 1,607 nets in the trial placement
-       and 1,325 once banks 2 and 3 are selected east of it. 142 um gives
-       2,219 M6 tracks, about 2,070 after the top's straps, so the codec's
-       share is 64%, near that of the busiest bank (66% of 1,780 tracks at
-       the plan's 122 um)
+     - 126 um
+     - 462 rows, 124.74 um of core
+     - the die is squeezed between pixel export and the L2 slice, so height
+       is the constrained side and the partitions' area goes into width.
+       Over a partition the top has only M6 for horizontal wires. The
+       busiest crossing is the codec's, 1,139 nets in the placed top (see
+       Buses over the partitions); 126 um gives 1,968 M6 tracks, about
+       1,915 after the top's straps, so the codec's crossings would fill 59%
+       of them even if all ran over it. In the routed top on the outline
+       proposed before the freeze (142 um partitions), only 151 of them
+       ran over the codec on M6 and the rest in the north strip
    * - Bank
      - 50% at the start
-     - 122.04 x 142 um
+     - 137.48 x 126 um
      - 32,084 cells with scan flops and the four SRAMs, 8,506 um2, over a core
-       of 120.96 x 140.67 um
+       of 136.40 x 124.74 um; each SRAM column (84 + 21.6 um and a 1.08 um
+       gap) fits under the core's height
    * - Codec
      - 46% at the start
-     - 162.81 x 142 um
-     - 34,574 cells with scan flops and the four SRAMs, 10,463 um2, over a core
-       of 161.73 x 140.67 um
+     - 183.49 x 126 um
+     - 34,574 cells with scan flops and the four SRAMs, 10,464 um2, over a core
+       of 182.41 x 124.74 um; the west column (two staging SRAMs of 46.8 um)
+       stands over the 13.5 um L2 band
    * - Strips
      - 3.5 um south, 30 um north
-     - 655 rows, 176.04 um of core
+     - 591 rows, 159.57 um of core
      - above and below the partitions, for the top's pins, the repeaters of
        its wires and the writeback bus's last two stages; every partition
        pin is on the north edge, so the north strip is the taller, and it
@@ -59,13 +65,13 @@ cells.
        the die is the core and two rows on every side
    * - West block and hub
      - 50% at the start
-     - 6.70 and 73.01 um
+     - 7.40 and 37.64 um
      - the top's own 3,855 um2 with scan flops over rows of the core's
-       height; the west block takes the share of the register area that its
-       modules hold (16%): the AHB-Lite slave, the register bridge and
-       register file, and the reset synchronizers; the hub is as wide as the
-       760 pipe pins need at two M5 tracks a pin, which is more than its
-       cells need
+       height, less the writeback group's 265 um2 in the north strip; the
+       west block takes the share of the register area that its modules
+       hold (16%): the AHB-Lite slave, the register bridge and register
+       file, and the reset synchronizers. The pipe pins set no width of
+       their own, since they may stand over the north strip beside the hub
    * - Channels
      - 4 um
      - 4 um
@@ -73,13 +79,14 @@ cells.
        bank 2 and bank 3, with no rows: they carry the top's wires only
    * - Die
      -
-     - 743.85 x 176.58 um (4.21:1)
+     - 791.64 x 160.65 um (4.93:1), 127,177 um2
      - the sum of the above, and one site that absorbs the track snap of the
        partitions
    * - Pipe pins
      -
-     - 760 pins over 146 um
-     - four M5 tracks (0.192 um) a pin, centred on the middle of the hub
+     - 760 pins over 73 um
+     - two M5 tracks (0.096 um) a pin, centred on the middle of the hub and
+       reaching 17.7 um over the north strip on either side of it
    * - L2 band in the codec
      -
      - 13.5 um
@@ -97,6 +104,15 @@ and 3,600 um2 with scan, twice the plan's 12,000, and in the trial placement
 a 35 um hub next to 11 um channels left it to spread along the channels and
 the strips above the partitions, so the channels stay at 4 um and the hub
 is sized from the cells.
+
+An outline of 743.85 x 176.58 um (4.21:1) was proposed first, with 142 um
+partitions and a 73 um hub as wide as the pipe pins at two tracks a pin.
+Its placed top showed the hub empty below its cells, with the top's logic
+in the north strip, and the specification's outline of about 5:1 puts
+growth into width. The partitions were therefore made shorter at their
+starting utilizations, and the hub is sized from its cells. The floorplan
+check holds the die between 4.75:1 and 5.25:1 and within the
+specification's 134,000 um2.
 
 Utilization
 -----------
