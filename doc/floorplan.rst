@@ -384,17 +384,117 @@ Power grid
    * -
      - M6
      - 0.288 / 10.8
-     - straps over the whole die, joined to the partitions' M5 pins
+     - straps over the strips and channels
+   * -
+     - M6
+     - 0.288 / 2.7
+     - straps over each partition, joined to its M5 supply pins
    * -
      - M7
-     - 0.544 / 10.8
+     - 0.544 / 5.4
      - straps over the whole die and the top's supply pins
 
-The M5 straps cross each SRAM and drop onto its M4 supply pins. The top's M6
-straps have twice the pitch of the M5 straps because M6 carries the buses
-over the partitions. The vias between M5 and M6 and between M6 and M7
-use a cut pitch of 0.34 by 0.08 um, because the default arrays break the
-cut spacing rule above M6.
+The M5 straps cross each SRAM and drop onto its M4 supply pins. The top's
+M6 straps over a partition belong to a grid of their own around the
+partition (1 um halo), which also joins them to the M7 straps above. Each
+crossing of such an M6 strap with a partition's M5 pin of the same net
+carries two bar cuts of 0.024 by 0.288 um, the kit's wide power via, each
+of which the kit's cut classes count as eight cuts. The vias between M6 and M7 use a cut pitch of 0.34 by
+0.08 um (six cuts a crossing), because the default arrays break the cut
+spacing rule above M6.
+
+Sizing the top's grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's share of the static drop is 1.5% of the 0.7 V at which power is
+signed off, 10.5 mV on each rail. The loads are the partitions' power from
+their own sign-off runs and the top's own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Supply straps a net
+     - Current a strap (mA)
+   * - Bank, each of four
+     - 32.3
+     - 46.1
+     - 23 (VDD), 24 (VSS)
+     - 2.0
+   * - Codec
+     - 33.1
+     - 47.3
+     - 31
+     - 1.5
+   * - Top's own cells
+     - about 13
+     - about 18
+     - rails
+     -
+
+The partitions' figures count each SRAM at the power of its view (19.3 mW
+of a bank's 32.3 mW), more than the specification's estimates (8 mW a
+bank). Every drop figure below rests on these SRAM figures and is an
+estimate.
+
+Sign-off feeds the top's M7 pins along their whole length and loads each
+partition's whole current at a single node tied to the midpoint of every
+one of its supply straps. Each strap's 2.0 mA therefore runs from the
+nearest M6 strap of its net along the partition's 0.12 um M5 (3.86 ohm a
+micron) to that midpoint. The partition's own run feeds the same straps as
+ideal supplies, so the M5 between the top's M6 straps is in the top's
+share. The path from a top supply pin to a partition's strap has these
+parts (the kit's resistances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Resistance
+   * - partition M5 strap, 0.120 um
+     - 3.86 ohm/um
+   * - M5 to M6, two bar cuts
+     - 0.74 ohm
+   * - top M6 strap, 0.288 um
+     - 1.32 ohm/um
+   * - M6 to M7, six cuts
+     - 1.37 ohm
+
+With one net's M6 straps 10.8 um apart, a midpoint can lie 5.4 um of M5
+(21 ohm) from the nearest of them, and the drop read 25.9 mV at bank 3.
+At 2.7 um it lies at most 1.35 um (5.2 ohm) from a strap on each side,
+about 5 mV for 2.0 mA. The M6 current then flows to the nearest M7 strap
+of its net, at most 2.7 um away with M7 straps 5.4 um apart, and each
+crossing with M7 carries the current of about two partition straps
+(about 3 mV across its six cuts). That makes about 8 mV, and the routed
+top read 7.6 mV.
+
+The pitches also follow from the tracks that the buses need. Over a
+partition (142 um) M6 has 2,218 tracks of 0.064 um. A pair of 0.288 um
+straps with its spacing takes 13 of them, so at 2.7 um the straps take 31%
+and leave about 1,530, against the roughly 150 wires that the router put
+over each partition and the 1,300 that cross a partition in all. The north
+strip carries most of those 1,300 on M2, M4 and M6, so its M6 straps stay
+10.8 um apart (8% of its tracks). M7 runs across the buses, which used 5%
+of its tracks at global routing, and its straps at 5.4 um take 32%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Static drop VDD / VSS (estimate)
+     - Where
+   * - M6 0.288 / 10.8 everywhere, M7 0.544 / 10.8
+     - 3.70% / 3.56% (25.9 mV)
+     - bank 3's strap midpoints (682.3, 74.9 um)
+   * - as in the first table
+     - 1.09% / 0.90% (7.6 mV)
+     - bank 3's strap midpoints (682.3, 74.9 um)
+
+The figures are the sign-off command's ``ir`` check on the routed top, in
+the top's last whole run and in run ir-2 of the record Top power grid.
 
 Scan
 ----

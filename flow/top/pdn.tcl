@@ -5,14 +5,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails and M5 straps for the top's own cells, an M6 and M7 mesh over the
-# whole die, supply pins on M7. The M6 straps are kept sparse because M6
-# carries the buses over the partitions.
+# whole die, supply pins on M7. The M6 straps stay sparse here because the
+# north strip carries most of the buses on M2, M4 and M6.
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -20,7 +20,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own via arrays between M6 and M7 break the cut spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# partitions: the M6 straps drop onto their M5 supply pins
+# partitions: dense M6 straps over each partition drop onto its M5 supply
+# pins, so that no pin carries its current more than 1.35 um on its own M5
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -28,4 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name partitions -macro -cells [lsort -unique $partitions] -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M6} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
