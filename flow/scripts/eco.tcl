@@ -129,6 +129,37 @@ for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt -verbose 1
 }
 
+# A last pass, where the level asks for it, on slew and load limits and on
+# setup by sizing alone: a round's buffers can leave wires that the round
+# did not see routed, and sizes chosen for wires not yet routed. The router
+# runs only if the pass changed a cell.
+proc cell_masters { } {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend masters "[$inst getName] [[$inst getMaster] getName]"
+  }
+  return [lsort $masters]
+}
+if { [info exists ::env(ECO_LIMITS_PASS)] && $::env(ECO_LIMITS_PASS) } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco_limits.spef
+  read_spef $::env(RESULTS_DIR)/6_eco_limits.spef
+  set before [cell_masters]
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing -setup -sequence size -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  set changed [expr { [cell_masters] != $before }]
+  utl::info FLW 965 "last pass on limits and sizes: cells [expr { $changed ? "changed" : "unchanged" }]"
+  if { $changed } {
+    detailed_placement
+    check_placement -verbose
+  }
+  global_route -end_incremental
+  if { $changed } {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_limits.rpt -verbose 1
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
