@@ -37,12 +37,12 @@ cells.
      - the die is squeezed between pixel export and the L2 slice, so height
        is the constrained side and the partitions' area goes into width.
        Over a partition the top has only M6 for horizontal wires. The
-       busiest crossing is the codec's, 1,139 nets in the placed top (see
-       Buses over the partitions); 126 um gives 1,968 M6 tracks, about
-       1,915 after the top's straps, so the codec's crossings would fill 59%
-       of them even if all ran over it. In the routed top on the outline
-       proposed before the freeze (142 um partitions), only 151 of them
-       ran over the codec on M6 and the rest in the north strip
+       busiest crossing is the codec's, 1,139 nets (see Buses over the
+       partitions). 126 um gives 1,968 M6 tracks, about 1,360 after the
+       top's supply straps over the partition (see Power grid), so all of
+       the codec's crossings would fit over it at 84% of the tracks left,
+       even with none in the north strip. Routed, only 112 of them ran over
+       the codec on M6 and the rest in the north strip
    * - Bank
      - 50% at the start
      - 137.48 x 126 um
@@ -135,13 +135,13 @@ the placed figure after timing repair.
      - 22,000
      - 50.3%
      - 50%
-     - 51.8%
+     - 51.9%
    * - Codec
      - 34,574
      - 20,000
      - 46.3%
      - 46%
-     - 48.3%
+     - 48.0%
 
 Global routing of the placed partitions, run once to judge the outlines
 before the clock tree, found no overflow in the bank and 3 gcell edges in
@@ -149,7 +149,10 @@ the codec, against 1 and 21 on the plan's outlines. Both needed a lower
 placement density than before, since the cells now have room to spread: at
 the earlier densities (0.55 in the bank, 0.70 in the codec) the logic
 clumped in the middle of the bank (15 edges) and at the read data pins of
-the codec's upper west SRAM (407 edges).
+the codec's upper west SRAM (407 edges). On the frozen outline, 126 um
+tall, the routed bank ends with no global routing overflow and the routed
+codec with 8 gcell edges, and detailed routing leaves no violation in
+either (the flow's route reports of the layouts signed off).
 
 Bank
 ----
@@ -161,11 +164,11 @@ The SRAMs of each plane stand in two columns at the west and east core
 edges, depth above stencil, flush with the north core edge. The even quad
 column is in the west column and the odd one in the east column. SRAM pins
 are all on the macro's west edge, so the west column is mirrored (MY) and
-both columns face the 87.5 um of logic between them. The SRAMs block M1 to
+both columns face the 102.96 um of logic between them. The SRAMs block M1 to
 M4; a wire leaves a column only over its inner edge or on M5.
 
 All 896 bank pins stand on the north edge, on M5, over the logic between the
-columns and 1 um clear of them: 85.5 um and 1,781 tracks, so the pin
+columns and 1 um clear of them: 100.96 um and 2,103 tracks, so the pin
 placer may use neighbouring tracks. The pin placer orders them by
 the first placement. The banks are not mirrored at the top.
 
@@ -187,9 +190,9 @@ A first floorplan put all three staging SRAMs in one row along the south
 edge, two of them facing one channel. Global routing of that placement found
 26% of the codec above capacity at the channel, where the 512 read data
 pins of two SRAMs left on the same 12 um of height. With the columns, and the 1,170 L2
-pins kept between the middles of the two south SRAMs (128.5 um, 2,677 tracks
+pins kept between the middles of the two south SRAMs (149.16 um, 3,107 tracks
 at the present width), global routing overflowed on 21 gcell edges on the
-plan's outline and on 3 on the present one.
+plan's outline and on 3 on the outline of 142 um partitions.
 
 Top
 ---
@@ -319,33 +322,41 @@ the testbench, section Clock latency across levels).
 Buses over the partitions
 -------------------------
 
-Over a partition the top has only M6 for horizontal wires: 2,219 tracks in
-its 142 um, about 2,160 after the M6 straps. The placed top of the layout
-run T13 of the record Top floorplan runs needs these crossings, counted
-as the nets whose pins lie on both sides of each partition's middle; the
-north strip adds its own M2, M4 and M6 tracks beside them.
+Over a partition the top has only M6 for horizontal wires: 1,968 tracks in
+its 126 um, about 1,360 after the supply straps that the top sets over
+each partition (see Power grid). The north strip adds its own M2, M4 and
+M6 tracks beside them, and the router puts most crossings there, next to
+the partitions' pins and the repeaters in the strip's rows. The routed top
+of the frozen outline (record Top closure runs, run C10) has these
+horizontal wires across each partition's middle:
 
 .. list-table::
    :header-rows: 1
 
    * - Partition crossed
-     - Nets
-     - Share of the M6 tracks left by the straps
+     - M6 over the partition
+     - M2 / M4 / M6 in the north strip
+     - All
    * - Bank 0
-     - 551
-     - 26%
+     - 47
+     - 140 / 184 / 175
+     - 546
    * - Bank 1
-     - 1,128
-     - 52%
+     - 113
+     - 377 / 304 / 267
+     - 1,062
    * - Codec
-     - 1,139
-     - 53%
+     - 112
+     - 348 / 384 / 284
+     - 1,137
    * - Bank 2
-     - 1,091
-     - 51%
+     - 100
+     - 360 / 367 / 291
+     - 1,118
    * - Bank 3
-     - 430
-     - 20%
+     - 42
+     - 148 / 186 / 145
+     - 521
 
 The codec carried 1,607 nets in the trial placement, when the writeback
 data of banks 2 and 3 went to the select in the hub and back; with the
@@ -472,11 +483,11 @@ crossing with M7 carries the current of about two partition straps
 top read 7.6 mV.
 
 The pitches also follow from the tracks that the buses need. Over a
-partition (142 um) M6 has 2,218 tracks of 0.064 um. A pair of 0.288 um
+partition (126 um) M6 has 1,968 tracks of 0.064 um. A pair of 0.288 um
 straps with its spacing takes 13 of them, so at 2.7 um the straps take 31%
-and leave about 1,530, against the roughly 150 wires that the router put
-over each partition and the 1,300 that cross a partition in all. The north
-strip carries most of those 1,300 on M2, M4 and M6, so its M6 straps stay
+and leave about 1,360, against the 42 to 113 wires that the router put
+over each partition and the 1,139 that cross the codec in all. The north
+strip carries most of the crossings on M2, M4 and M6, so its M6 straps stay
 10.8 um apart (8% of its tracks). M7 runs across the buses, which used 5%
 of its tracks at global routing, and its straps at 5.4 um take 32%.
 

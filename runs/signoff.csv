@@ -2,35 +2,35 @@ name,figure,value
 zsc_bank,bench_bank_quads_per_cycle,1
 zsc_bank,bench_hit_latency_cycles,8
 zsc_bank,bench_shared_bank_quads_per_cycle,1
-zsc_bank,cell_area_um2,5478.71
-zsc_bank,core_area_um2,17015.4
-zsc_bank,die_area_um2,17329.7
+zsc_bank,cell_area_um2,5463.02
+zsc_bank,core_area_um2,17015
+zsc_bank,die_area_um2,17323
 zsc_bank,excepted_endpoints,8
 zsc_bank,exceptions,6
-zsc_bank,hold_slack_ns,0.01298
+zsc_bank,hold_slack_ns,0.010371
 zsc_bank,max_delays_ns,1
 zsc_bank,period_ns,1
-zsc_bank,power_mw,32.3041
-zsc_bank,setup_slack_ns,0.036431
+zsc_bank,power_mw,32.2376
+zsc_bank,setup_slack_ns,0.035845
 zsc_bank,synth_cells,32080
 zsc_bank,timed_endpoints,29472
-zsc_bank,wire_length_um,316388
+zsc_bank,wire_length_um,330499
 zsc_codec,bench_bank_quads_per_cycle,1
 zsc_codec,bench_hit_latency_cycles,8
 zsc_codec,bench_shared_bank_quads_per_cycle,1
-zsc_codec,cell_area_um2,6440.8
-zsc_codec,core_area_um2,22750.6
-zsc_codec,die_area_um2,23119
+zsc_codec,cell_area_um2,6529.62
+zsc_codec,core_area_um2,22754.1
+zsc_codec,die_area_um2,23120
 zsc_codec,excepted_endpoints,8
 zsc_codec,exceptions,6
-zsc_codec,hold_slack_ns,0.013022
+zsc_codec,hold_slack_ns,0.009579
 zsc_codec,max_delays_ns,1
 zsc_codec,period_ns,1
-zsc_codec,power_mw,33.1257
-zsc_codec,setup_slack_ns,0.038126
+zsc_codec,power_mw,33.1177
+zsc_codec,setup_slack_ns,0.048675
 zsc_codec,synth_cells,34664
 zsc_codec,timed_endpoints,37690
-zsc_codec,wire_length_um,419497
+zsc_codec,wire_length_um,427391
 zsc_top,bench_bank_quads_per_cycle,1
 zsc_top,bench_hit_latency_cycles,8
 zsc_top,bench_shared_bank_quads_per_cycle,1

@@ -94,7 +94,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_CTS_TCL =
 
 
-# Two ECO rounds at the top: a third, chasing the last picoseconds of the
-# setup margin, added 4,854 buffers of one inverter drive whose wires broke
-# the slew limit at 14 pins in sign-off (record Top closure runs, run C6).
-export ECO_ROUNDS = 2
+# Three ECO rounds at the top, then a pass on slew and load limits alone:
+# the third round, chasing the last picoseconds of the setup margin, added
+# 4,854 buffers of one inverter drive whose wires broke the slew limit at
+# 14 pins in sign-off (record Top closure runs, run C6), and two rounds
+# left -13.9 ps once the power grid took a quarter of M6 over the
+# partitions (run C8).
+export ECO_ROUNDS = 3
+export ECO_LIMITS_PASS = 1
