@@ -441,7 +441,8 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
   }
   result [expr { $scan_flops == [dict size $seen] }] scan_coverage "[dict size $seen] of $scan_flops scan flops on chains"
 
-  # every other scan input feeds a partition's chain
+  # every other scan input feeds a partition's chain, through buffers or
+  # the inverter pairs that timing repair puts on long wires
   set own {}
   foreach chain [setting SCAN_CHAINS] {
     lappend own scan_in\[[lindex [split $chain :] 0]\]
@@ -463,7 +464,7 @@ if { $::env(CHECK_STAGE) == "floorplan" } {
         set master [[$iterm getInst] getMaster]
         if { [$master isBlock] } {
           set feeds_block 1
-        } elseif { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]] } {
+        } elseif { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [$master getName]] } {
           foreach output [[$iterm getInst] getITerms] {
             if { [$output isOutputSignal] } {
               lappend pending [$output getNet]
