@@ -89,7 +89,8 @@ test:
 
 # whole runs, outside CI: every level is laid out to GDS, the command runs on the
 # partitions and then the top, and the project's own checks run on their final netlists
-SIGNOFF_CHECKS := scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
+SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
+	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
 
 signoff: handoff
 	$(MAKE) signoff-bank

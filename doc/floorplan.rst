@@ -302,18 +302,18 @@ report on the placed layout (slow corner):
      - Latency at the registers
      - Skew
    * - Bank (own tree)
-     - 231.9 to 244.5 ps
-     - 12.6 ps
+     - 228.2 to 231.5 ps
+     - 3.3 ps
    * - Codec (own tree)
-     - 261.3 to 265.4 ps
-     - 4.1 ps
+     - 238.8 to 250.9 ps
+     - 12.1 ps
    * - Top, ``clk``, the partitions' pins included
-     - 255.0 to 492.5 ps
-     - 237.6 ps, by design: the partitions' pins are reached early by their
+     - 231.9 to 486.2 ps
+     - 254.3 ps, by design: the partitions' pins are reached early by their
        insertion delay
    * - Top, ``hclk``
-     - 320.7 to 321.7 ps
-     - 1.0 ps
+     - 197.1 to 200.1 ps
+     - 2.9 ps
 
 Clock skew across the levels, with each partition's registers counted, is
 measured by the flat timing check on the final layouts (see Checks beside
