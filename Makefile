@@ -92,24 +92,43 @@ test:
 SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
 	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
 
-signoff: handoff
+signoff:
 	$(MAKE) signoff-bank
 	$(MAKE) signoff-codec
 	$(MAKE) signoff-top
 	$(MAKE) CHECK_STAGE=final $(SIGNOFF_CHECKS)
+	$(MAKE) handoff
 
-# hand-off views of every level for chip integration: GDS, abstract, Liberty a corner
-# (partitions), netlist, parasitics and constraints
+# hand-off views of every level for chip integration: GDS, DEF, netlist, constraints a mode,
+# abstract and Liberty a corner (partitions), and from the level's whole sign-off run its
+# parasitics a corner, its setup and hold reports a mode and corner and its static IR drop
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# $(1) level, $(2) sign-off run folder, $(3) hand-off folder
+define handoff_signoff_files
+	mkdir -p $(3)/reports
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/parasitics/$(corner).spef $(3)/zsc_$(1)_$(corner).spef &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		cp $(2)/timing/$(mode)/$(corner)/setup.rpt $(3)/reports/setup_$(mode)_$(corner).rpt && \
+		cp $(2)/timing/$(mode)/$(corner)/hold.rpt $(3)/reports/hold_$(mode)_$(corner).rpt &&)) true
+	cp $(2)/ir/VDD.log $(3)/reports/ir_VDD.log && cp $(2)/ir/VSS.log $(3)/reports/ir_VSS.log
+	printf '%s\n' \
+		'Estimates: every timing path that touches an SRAM uses its typical-only abstract view with' \
+		'a 10% derate, and every power and static IR drop figure takes the SRAMs at the power of' \
+		'those views, so these figures are estimates.' > $(3)/reports/ESTIMATES.txt
+endef
 
 define handoff_files
-$(HANDOFF)/$(1): gds-$(1) $(if $(filter top,$(1)),,views-$(1))
+$(HANDOFF)/$(1): gds-$(1) $(if $(filter top,$(1)),,views-$(1)) $(BUILD)/signoff/zsc_$(1)/report.json
 	rm -rf $$@ && mkdir -p $$@
 	cp $(BUILD)/$(1)/pnr/results/6_final.gds $(BUILD)/$(1)/pnr/results/6_final.v \
-		$(BUILD)/$(1)/pnr/results/6_final.spef $(BUILD)/$(1)/pnr/results/6_final.def $$@/
+		$(BUILD)/$(1)/pnr/results/6_final.def $$@/
 	cp constraints/zsc_$(1).func.sdc constraints/zsc_$(1).shift.sdc $$@/
 	$(if $(filter top,$(1)),,cp $(BUILD)/$(1)/views/zsc_$(1).lef $(BUILD)/$(1)/views/zsc_$(1)_*.lib $$@/)
-	cd $$@ && sha256sum * > SHA256SUMS
+	$(call handoff_signoff_files,$(1),$(BUILD)/signoff/zsc_$(1),$$@)
+	cd $$@ && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_files,$(level))))
