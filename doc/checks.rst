@@ -120,17 +120,8 @@ any file besides ``rtl/top/zsc_release_term.sv`` and
 and the codec are the base design's.
 
 A run that fails under the ECO 1 term is a finding against the base bank,
-unless it also fails on the base design. At the time of writing, eleven runs
-pass. ``overtake`` stops in its scenario of fills of
-tiles whose tile-state lines a flush is writing:
-
-.. code-block:: text
-
-   error: time-out: pipe 3 offered a quad for 6000 cycles without quad_ready
-   (tile 4627 (bank 3) pos 15 coverage 1111 slot 1 face 0)
-
-The base design stops at the same quad with the same message, so this miss
-is not caused by the new release term. Early releases of stencil-disabled
+unless it also fails on the base design. All twelve runs pass (``make
+bench-eco1`` on the RTL of the RTL freeze). Early releases of stencil-disabled
 quads occur in every run, and stencil-enabled quads that later park on a
 stencil slot left unfilled by such a release (the case of D7) occur in
 ``evictions``, ``formats``, ``sharing`` and ``commands``.
