@@ -113,16 +113,22 @@ $(CHECKS)/flat/place/zsc_%.spef: $(BUILD)/%/pnr/results/3_place.odb scripts/esti
 	@FLAT_LIBERTY='$(call check_libraries,SS)' PLACED_DB=$< PLACED_SPEF=$@ $(CHECK_PNR) scripts/estimate_spef.tcl \
 		> $(@D)/zsc_$*.spef.log 2>&1 || { tail -20 $(@D)/zsc_$*.spef.log; exit 1; }
 
+# On the final layouts the port budgets are those that the top's sign-off run resolved, from
+# its written constraints (in ns): the flat netlist's partition registers would otherwise
+# count towards the mean clock arrival and move every budget about 27 ps earlier.
+flat_sdc = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_SIGNOFF)/zsc_top/timing/$(1)/SS/effective.sdc,constraints/zsc_top.$(1).sdc)
+
 # $(1) mode, $(2) corner
 define flat_session
-$(FLAT)/$(1)_$(2).txt: $(call flat_inputs,$(2)) scripts/flat_timing.tcl constraints/zsc_top.$(1).sdc
+$(FLAT)/$(1)_$(2).txt: $(call flat_inputs,$(2)) scripts/flat_timing.tcl $(call flat_sdc,$(1))
 	@mkdir -p $$(@D)
 	@echo "flat timing session: $(1) mode, $(2) corner"
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_LIBERTY='$(call check_libraries,$(2))' \
 		FLAT_NETLISTS='$(foreach level,bank codec top,$(call check_netlist,$(level)))' FLAT_TOP=zsc_top \
 		FLAT_TOP_SPEF=$(call flat_spef,top,$(2)) \
 		FLAT_PARTITION_SPEFS='zsc_bank $(call flat_spef,bank,$(2)) zsc_codec $(call flat_spef,codec,$(2))' \
-		FLAT_SDC=constraints/zsc_top.$(1).sdc $(if $(filter func,$(1)),FLAT_LATENCY_CLOCK=clk FLAT_LATENCY_SKIP='fakeram*') \
+		FLAT_SDC=$(call flat_sdc,$(1)) FLAT_SDC_TIME_UNIT=$(if $(filter final,$(CHECK_STAGE)),ns) \
+		$(if $(filter func,$(1)),FLAT_LATENCY_CLOCK=clk FLAT_LATENCY_SKIP='fakeram*') \
 		FLAT_RESULT=$$@.new $(CHECK_PNR) scripts/flat_timing.tcl > $$(@D)/$(1)_$(2).log 2>&1 || \
 		{ tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
 	@mv $$@.new $$@
