@@ -23,7 +23,15 @@ foreach {master spef} $::env(FLAT_PARTITION_SPEFS) {
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the constraints are read with propagated clocks on a routed design.
 set ::clock_tree_built [expr { $::env(FLAT_CLOCKS) == "propagated" }]
+# the libraries' time unit is ps; written constraints may come in another
+set sdc_units [expr { [info exists ::env(FLAT_SDC_TIME_UNIT)] && $::env(FLAT_SDC_TIME_UNIT) != "" }]
+if { $sdc_units } {
+  set_cmd_units -time $::env(FLAT_SDC_TIME_UNIT)
+}
 read_sdc $::env(FLAT_SDC)
+if { $sdc_units } {
+  set_cmd_units -time ps
+}
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
