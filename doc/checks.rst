@@ -363,7 +363,7 @@ the codec at 9:8).
      - pass
    * - top
      - 0 to 11
-     - 3,479 (banks), 4,273 (codec), 5,340 (``clk``, bit 10), 98 (``hclk``,
+     - 3,479 (banks), 4,273 (codec), 5,900 (``clk``, bit 10), 98 (``hclk``,
        bit 11)
      - placed, with the placed partitions
      - pass

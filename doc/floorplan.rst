@@ -539,7 +539,7 @@ is taken from its tie in the RTL and driven by the chain's last flop.
    * - Top
      - 10
      - ``clk``
-     - 5,340
+     - 5,900
    * - Top
      - 11
      - ``hclk``

@@ -93,7 +93,8 @@ and bits ``[W*p+W-1:W*p]`` of a field of width ``W``.
      - 1
      - out
      - The quad is accepted on a rising edge with both high. Driven
-       straight from a flop.
+       from a flop through an AND gate with the core reset synchronizer's
+       output, so that it falls with ``rst_n``.
    * - ``quad_tile``
      - 20
      - in

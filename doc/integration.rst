@@ -1,0 +1,511 @@
+Upington-ZSC integration notes
+==============================
+
+``zsc_top`` is the depth and stencil cache of one render backend, hardened as
+one block in ASAP7 for 1.0 GHz at the slow corner. It holds four bank
+partitions and a codec partition, placed as hardened macros, and the top's
+own logic between them. The chip places one copy in each of its 16 render
+backends. These notes give what chip integration needs at the block's
+boundary. The behaviour at the ports is specified in the Upington-ZSC
+interface specification, and the derivations behind the figures are in the
+Floorplan document and in Upington-ZSC timing constraints.
+
+The block is not signed off (section Open items). Unless a section says
+otherwise, every figure below comes from the routed top of run C10 (record
+Top closure runs) and from the top's third whole sign-off run on it, in
+which setup, hold, slew and capacitance pass in both modes at the slow,
+typical and fast corners.
+
+Outline
+-------
+
+The die is 791.64 x 160.65 um (127,177 um2, 4.93:1) and is frozen. Its
+north edge faces pixel export and its south edge the L2 slice, and every
+coordinate below is from the die's lower left corner in that orientation.
+The partitions stand in one row on a 3.5 um south strip, all in R0, under
+a 30 um north strip that carries the top's wires and repeaters. The block
+uses every layer from M1 to M7, so chip wires may cross it only on M8 and
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x span (um)
+     - Content
+   * - West block
+     - 0.54 to 7.97
+     - AHB-Lite slave, register bridge, register file, reset synchronizers
+   * - Bank 0, bank 1
+     - 7.97 to 145.45, 149.42 to 286.91
+     - ``u_bank0``, ``u_bank1`` (137.484 x 126 um each)
+   * - Hub
+     - 286.91 to 324.58
+     - pipe inputs, crossbar, return path, scoreboard, bus arbiters
+   * - Codec
+     - 324.58 to 508.07
+     - ``u_codec`` (183.492 x 126 um)
+   * - Bank 2, bank 3
+     - 512.06 to 649.55, 653.52 to 791.00
+     - ``u_bank2``, ``u_bank3``
+
+Pins
+----
+
+Quad and result pins are on the north edge over the hub, the L2 link on the
+south edge under the codec, and AHB-Lite, the fabric clock and reset and
+scan on the west edge. ``clk`` and ``rst_n`` are at the middle of the north
+edge, where the clock tree's root stands. No pin is on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - Pipe 0, quad and result ports
+     - 190
+     - north
+     - M5
+     - x 269.244 to 287.388
+   * - Pipe 1
+     - 190
+     - north
+     - M5
+     - x 287.484 to 305.628
+   * - Pipe 2
+     - 190
+     - north
+     - M5
+     - x 305.724 to 323.868
+   * - Pipe 3
+     - 190
+     - north
+     - M5
+     - x 323.964 to 342.108
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     - M5
+     - x 395.820 and 395.916
+   * - L2 link (``l2_*``)
+     - 1,170
+     - south
+     - M5
+     - x 350.172 to 490.860
+   * - AHB-Lite (``ahb_*``)
+     - 86
+     - west
+     - M4
+     - y 0.972 to 159.852
+   * - ``hclk``, ``hreset_n``
+     - 2
+     - west
+     - M4
+     - y 147.468 and 147.948
+   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - 25
+     - west
+     - M4
+     - y 0.780 to 159.756
+
+The 760 pipe pins stand two M5 tracks (0.096 um) apart, centred on the hub
+and reaching 17.7 um beyond it on either side. Each pipe takes 190
+consecutive pins, pipe 0 at the west end. Within a pipe the order from west
+to east is ``quad_valid``, ``quad_ready``, ``quad_tile``, ``quad_pos``,
+``quad_mask``, ``quad_state``, ``quad_face``, ``quad_sref``, ``quad_tag``,
+``quad_depth``, ``result_valid``, ``result_tag`` and ``result_mask``, each
+field from its least significant bit. The ``k``-th pin of pipe ``p`` in
+this order is therefore centred at x = 269.244 + 0.096 * (190 * p + k) um.
+
+Each L2 pin stands straight under the codec pin that its net reaches, on
+the nearest M5 track, with only a port buffer and the hold repair's buffers
+between them, so the L2 pins follow the codec's pin order and not their
+bit order. The west pins are ordered by the pin placer. Most of them stand
+between y 129.0 and 159.9 um, next to the west block's registers. Five stand at the south end (y 0.780 to
+1.164): ``scan_in[10]``, ``scan_in[11]``, and the three AHB-Lite inputs that
+select nothing (``ahb_haddr[1:0]`` and ``ahb_htrans[0]``).
+
+North and south pins are 0.024 um wide and reach 0.084 um into the die. West
+pins are 0.084 um long and 0.024 um wide. The exact position of every pin is
+in the hand-off DEF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Uncertainty setup / hold
+   * - Core
+     - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 30 / 8 ps
+   * - Fabric
+     - ``hclk``
+     - 500 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - 60 / 8 ps
+
+There are no generated clocks. The only paths between the two clocks are the
+register bridge's synchronizers and its held data, and the reset
+synchronizers. The block expects no phase relation between ``clk`` and
+``hclk``.
+
+The top's tree reaches each partition's clock pin early by the partition's
+own insertion delay, so the partitions' registers and the top's are one
+balanced clock, and the chip sees one insertion delay from each clock pin.
+The table gives the clock arrival from the pin at the registers that face
+the ports, in the top's third whole sign-off run (routed, extracted, 5%
+OCV). The partitions' registers are balanced to the mean of the top's own.
+The constraints count the port budgets from the register nearest that mean,
+whose arrival is given in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Slow corner (ps), least / mean / most
+     - Fast corner (ps), least / mean / most
+   * - Mean of the top's own registers
+     - ``clk``
+     - 505.7 (507.4)
+     - 292.5 (292.5)
+   * - Quad inputs (2,016 registers)
+     - ``clk``
+     - 491.8 / 503.6 / 536.6
+     - 275.3 / 288.5 / 324.3
+   * - ``quad_ready``, results (56 registers)
+     - ``clk``
+     - 492.9 / 494.4 / 496.1
+     - 277.1 / 280.0 / 281.8
+   * - Mean of the top's own registers
+     - ``hclk``
+     - 172.9 (172.9)
+     - 92.6 (92.5)
+   * - AHB-Lite inputs and outputs (80 registers)
+     - ``hclk``
+     - 168.3 / 173.0 / 175.0
+     - 86.5 / 92.9 / 94.6
+
+No register on a port path stands farther from its clock's mean than
+32.7 ps on ``clk`` (limit 50 ps) and 6.1 ps on ``hclk`` (limit 100 ps), at
+any corner. The L2 link's registers are inside the codec, which the top
+times through its timing view, so their arrival is not in the table. The
+tree step's own report on the placed top (slow corner, before routing)
+reads ``clk`` from 231.9 to 486.2 ps over all its sinks, the partitions'
+clock pins included, and ``hclk`` from 197.1 to 200.1 ps.
+
+The chip's clock tree should therefore reach the ``clk`` pin about 506 ps
+(slow corner) and 293 ps (fast corner) ahead of the registers that talk to
+the block, and the ``hclk`` pin about 173 ps and 93 ps ahead.
+
+Port budgets
+------------
+
+The budgets are the specification's. Each counts from the mean clock
+arrival at the block's registers, not from the clock pin, so the insertion
+delay above is not taken from them. An input budget is the time that the
+outside uses before the port, and an output budget the time that the
+outside needs after it, setup included. Every minimum is 0 ps, so the block
+meets hold against an outside that changes an input, or samples an output,
+right at the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional input / output
+     - Scan shift input / output
+   * - ``quad_*`` inputs, ``quad_ready``
+     - ``clk``
+     - 400 / 450 ps
+     - 4000 / 4000 ps
+   * - ``result_*``
+     - ``clk``
+     - output 450 ps
+     - output 4000 ps
+   * - ``l2_*``
+     - ``clk``
+     - 500 / 500 ps
+     - 4000 / 4000 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 900 / 900 ps
+     - 4000 / 4000 ps
+   * - ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``clk``
+     - 500 / 500 ps
+     - 4000 / 4000 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``hclk``
+     - 500 / 500 ps
+     - 4000 / 4000 ps
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output
+into 5 fF. The scan budgets are the block's own, since the specification
+locks none. In functional mode the core chains' ``scan_in`` and
+``scan_out`` have no setup check, because no register takes a scan bit
+while ``scan_en`` is 0. ``rst_n`` and ``hreset_n`` have no budget and are
+bounded to 1000 ps from the pin as asynchronous inputs.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) domain and ``hreset_n`` the fabric
+(``hclk``) domain. Both are active low, may be asserted asynchronously, and
+must be held low for at least eight cycles of their own clock. The block
+needs no order between them. ``rst_n`` is released through a two-stage
+synchronizer in every level. ``hreset_n`` must be released synchronously to
+``hclk``, as AHB-Lite requires of HRESETn, because the slave's address phase
+register takes the port itself as a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While low
+     - After release
+   * - ``rst_n`` alone
+     - ``quad_ready``, ``result_valid`` and every L2 request output are 0.
+       An AHB-Lite transfer to any register ends with a two-cycle ERROR.
+     - Every tile, queue entry, counter, configuration register and credit
+       is cleared. ``quad_ready`` stays low for at least four ``clk``
+       cycles. The block holds no L2 credit until the L2 slice returns it.
+       A transfer starting within four ``hclk`` cycles may still end with
+       ERROR.
+   * - ``hreset_n`` alone
+     - The core runs on and keeps its configuration. ``ahb_hreadyout`` is
+       1 and ``ahb_hresp`` is OKAY. An access in flight completes in the
+       core or is dropped whole.
+     - The first transfer is served normally.
+
+``quad_ready`` and ``result_valid`` are their registers gated by the core
+reset synchronizer's output, so they fall as soon as ``rst_n`` is asserted,
+without a clock edge. The L2 slice must share ``rst_n``, so that both ends
+of the link restart their credits together, and must return its first
+credits no earlier than the fourth ``clk`` cycle after ``rst_n`` rises.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clock pins carry the 10 ns scan
+clock. ``scan_en`` must be 0 in functional operation, and a ``scan_out``
+bit has no defined value then. Every scan flop has an inverted output, so a
+bit reaching ``scan_out`` has been inverted once for each flop that it
+passed. The chain lengths are those of run C10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Level
+     - Clock
+     - Flops a chain
+   * - 1:0, 3:2, 5:4, 7:6
+     - banks 0 to 3, two chains each
+     - ``clk``
+     - 3,479
+   * - 9:8
+     - codec, two chains
+     - ``clk``
+     - 4,273
+   * - 10
+     - top
+     - ``clk``
+     - 5,900
+   * - 11
+     - top
+     - ``hclk``
+     - 98
+
+Power
+-----
+
+``VDD`` and ``VSS`` are one pin each, on M7 only. Each has 146 straps of
+the die's height (y 0.531 to 160.119 um), 0.544 um wide at a 5.4 um pitch,
+the ``VSS`` strap 1.024 um west of its ``VDD`` neighbour, the first ``VSS``
+strap at x 3.268 um and the first ``VDD`` strap at x 4.292 um. Three shorter
+straps (two of ``VDD``, one of ``VSS``) stand in the channels at x 146.6,
+147.6 and 509.7 um. The chip's grid connects to these straps from M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width / pitch (um)
+     - Where
+   * - M1, M2
+     - 0.018, every row
+     - rails of the top's rows
+   * - M5
+     - 0.120 / 5.4
+     - over the top's rows, stopped at the partitions
+   * - M6
+     - 0.288 / 10.8
+     - over the strips and channels
+   * - M6
+     - 0.288 / 2.7
+     - over each partition, dropped onto its M5 supply pins
+   * - M7
+     - 0.544 / 5.4
+     - over the whole die, the supply pins
+
+The specification's static IR-drop limit of 3% a rail is shared out as
+1.5% to each partition and 1.5% to the top. Sign-off feeds the M7 pins as
+ideal supplies along their whole length, so the drop in the chip's own grid
+above M7 is not part of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static drop, worst rail (estimate)
+     - Power (estimate)
+     - Run
+   * - Bank
+     - 1.23% (8.6 mV)
+     - 32.2 mW each
+     - the bank's own whole run
+   * - Codec
+     - 1.20% (8.4 mV)
+     - 33.1 mW
+     - the codec's own whole run
+   * - Top, every partition loaded
+     - 1.09% ``VDD``, 0.90% ``VSS`` (7.6 mV, at bank 3)
+     - about 176 mW in all (below)
+     - Floorplan, section Sizing the top's grid
+   * - Top, codec loaded, banks not
+     - 0.74% ``VDD``, 0.72% ``VSS`` (5.2 mV, in the hub)
+     - 46.7 mW
+     - the top's third whole run
+
+Power is taken at the typical corner on the bench's workload at 0.7 V,
+where 176 mW draws about 250 mA. The total adds the third whole run's
+46.7 mW (the codec's 33.1 mW and the top's own 13.6 mW) to four banks at
+their own run's 32.2 mW. That run counted no power of the banks' own,
+since no bank run had judged their present GDS, so its drop is low. Every
+figure here is an estimate, because it rests on the SRAMs' abstract power
+views.
+
+Revisions
+---------
+
+The block ships in three revisions, all from the one routed base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+     - Ships in
+   * - Base
+     - none
+     - the present stepping
+   * - ECO 1
+     - a stencil-disabled quad is released as soon as its depth tile is
+       present
+     - the present stepping, once the driver conformance group approves
+       it, so both ECO 1 and the base ship
+   * - ECO 2
+     - a sticky, write-one-to-clear flag per bank in ``EVENT`` bits 7:4, set
+       when the scoreboard refuses an eviction because the other plane is
+       busy
+     - the next stepping
+
+Both changes stay in the top. Partitions, SRAMs, pins and the clock tree
+are frozen, and each change is a script on the routed base that adds or
+moves at most 200 top cells, so each revision must keep the base's ports,
+pin positions, outline, supply pins and clock tree, and with them the
+budgets and latencies above. New flops join existing clock leaves and scan
+chains. ECO 1's RTL change adds no flop. ECO 2's flags lengthen an existing
+chain, so the next stepping's test patterns must be made from its own chain
+list. In the base and ECO 1 revisions ``EVENT`` bits 7:4 read 0.
+
+Neither change has been applied to the routed base yet. ECO 1's RTL change
+exists as a patch, and the base banks pass the bench under its release
+term. ECO 2 has no patch yet. Neither revision has a sign-off configuration
+yet, so the frozen tables that are to hold their pins, outline and clock
+tree to the base's do not exist, and nothing above has been measured on
+either revision.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every level to GDS, then copies each level's views
+into ``build/handoff/bank``, ``codec`` and ``top`` with a ``SHA256SUMS``
+file of their checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bank, codec
+     - Top
+   * - GDS (``6_final.gds``)
+     - yes
+     - yes, the partitions merged in
+   * - DEF (``6_final.def``)
+     - yes
+     - yes
+   * - Netlist (``6_final.v``)
+     - yes
+     - yes
+   * - Parasitics (``6_final.spef``), the flow's one extraction
+     - yes
+     - yes
+   * - SDC, one a mode (``.func.sdc``, ``.shift.sdc``)
+     - yes
+     - yes
+   * - Abstract (LEF)
+     - yes
+     - no
+   * - Liberty, slow, typical and fast
+     - yes
+     - no
+
+The top has no abstract or timing view of its own in the hand-off, and the
+hand-off holds neither ECO revision nor the timing and IR reports. The SDC
+files take the mean clock arrival from a procedure that the sign-off
+command installs, so they must be read where that command is installed. The parasitics are the
+flow's own extraction, and sign-off extracts again at each corner.
+
+Open items
+----------
+
+The top's third whole sign-off run, on the layout of run C10, ended SIGNOFF
+FAIL with 27 checks passed. These are known not to be met, or not yet
+shown:
+
+- Levels. The bank's GDS in the build differs from the one that the
+  bank's own whole run judged (that run passed), so the check finds no run
+  of the bank for it. The bank must be signed off again on its present GDS,
+  and the top's power and IR checks run again with the banks loaded.
+- DRC. The check reports 1,501 M4.W.3 markers and 12 M4.S.2 markers. The
+  M4.W.3 markers lie on the partitions' own M4 via pads over their SRAMs'
+  M4 supply pins. The SRAMs have no GDS, and at the top the command draws
+  no pins for SRAMs inside a hardened partition, while each partition's own
+  run passes. This stands on the pending list as a fault of the command.
+  The 12 M4.S.2 markers, inside bank 2 near (632.3, 42.6 um), are not yet
+  explained.
+- Neither ECO has been made or signed off (section Revisions).
+- The top's IR analysis loads each partition's whole current at one node
+  in its middle, so the top's drop figure follows that lumping.
+- Hold repair adds 2,618 buffers after the clock tree, most at the quad
+  inputs, and 3,458 more in the ECO stage (run C10), because the input
+  budgets' 0 ps minimum meets registers clocked up to 32 ps after the
+  mean.
+- A bank's fills and writebacks of one plane take turns, so miss
+  throughput is low, and the codec's depth and stencil tile-state lines
+  share cache lines and evict each other.
+- ``make signoff`` has not been run as one command from a clean checkout.
+  ``make handoff`` has not been run on the layout of run C10.
