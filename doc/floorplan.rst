@@ -395,14 +395,15 @@ Power grid
    * -
      - M6
      - 0.288 / 10.8
-     - straps over the strips and channels
+     - straps over the strips and channels, and over the northern 32 um of
+       each partition
    * -
      - M6
-     - 0.288 / 2.7
-     - straps over each partition, joined to its M5 supply pins
+     - 0.288 / 1.8
+     - straps over the rest of each partition
    * -
      - M7
-     - 0.544 / 5.4
+     - 0.544 / 10.8
      - straps over the whole die and the top's supply pins
 
 The M5 straps cross each SRAM and drop onto its M4 supply pins. The top's
@@ -410,9 +411,9 @@ M6 straps over a partition belong to a grid of their own around the
 partition (1 um halo), which also joins them to the M7 straps above. Each
 crossing of such an M6 strap with a partition's M5 pin of the same net
 carries two bar cuts of 0.024 by 0.288 um, the kit's wide power via, each
-of which the kit's cut classes count as eight cuts. The vias between M6 and M7 use a cut pitch of 0.34 by
-0.08 um (six cuts a crossing), because the default arrays break the cut
-spacing rule above M6.
+of which the kit's cut classes count as eight cuts. The vias between M6 and
+M7 use a cut pitch of 0.34 by 0.08 um (six cuts a crossing), because the
+default arrays break the cut spacing rule above M6.
 
 Sizing the top's grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -453,7 +454,7 @@ estimate.
 Sign-off feeds the top's M7 pins along their whole length and loads each
 partition's whole current at a single node tied to the midpoint of every
 one of its supply straps. Each strap's 2.0 mA therefore runs from the
-nearest M6 strap of its net along the partition's 0.12 um M5 (3.86 ohm a
+nearest M6 straps of its net along the partition's 0.12 um M5 (3.86 ohm a
 micron) to that midpoint. The partition's own run feeds the same straps as
 ideal supplies, so the M5 between the top's M6 straps is in the top's
 share. The path from a top supply pin to a partition's strap has these
@@ -475,21 +476,23 @@ parts (the kit's resistances):
 
 With one net's M6 straps 10.8 um apart, a midpoint can lie 5.4 um of M5
 (21 ohm) from the nearest of them, and the drop read 25.9 mV at bank 3.
-At 2.7 um it lies at most 1.35 um (5.2 ohm) from a strap on each side,
-about 5 mV for 2.0 mA. The M6 current then flows to the nearest M7 strap
-of its net, at most 2.7 um away with M7 straps 5.4 um apart, and each
-crossing with M7 carries the current of about two partition straps
-(about 3 mV across its six cuts). That makes about 8 mV, and the routed
-top read 7.6 mV.
+At 1.8 um it lies at most 0.9 um (3.5 ohm) from a strap, with the next
+strap of the net on its other side, about 4 mV for 2.0 mA. The strap
+current is shared by several M6 straps, each of which runs up to 5.4 um to
+the nearest M7 strap of its net, about 4 mV more with the vias. That makes
+about 8 mV.
 
-The pitches also follow from the tracks that the buses need. Over a
-partition (126 um) M6 has 1,968 tracks of 0.064 um. A pair of 0.288 um
-straps with its spacing takes 13 of them, so at 2.7 um the straps take 31%
-and leave about 1,360, against the 42 to 113 wires that the router put
-over each partition and the 1,139 that cross the codec in all. The north
-strip carries most of the crossings on M2, M4 and M6, so its M6 straps stay
-10.8 um apart (8% of its tracks). M7 runs across the buses, which used 5%
-of its tracks at global routing, and its straps at 5.4 um take 32%.
+The pitches follow from the tracks that the buses need. Over a partition
+(126 um) M6 has 1,968 tracks of 0.064 um, and a pair of 0.288 um straps
+with its spacing takes 13 of them. The buses over the partitions run
+within 32 um of their north edge, next to the north strip, where the
+router put 42 to 113 wires over each partition. That band and the strip
+keep straps at 10.8 um (8% of their tracks). Below the band M6 carries
+almost no wire, and the straps at 1.8 um take 45% of it. M7 keeps its
+straps at 10.8 um (15% of its tracks). With M7 straps at 5.4 um and M6 at
+2.7 um over whole partitions, global routing of the north strip
+overflowed on 182 to 216 gcell edges against 5 to 112 (record Top power
+grid, on the outline of 142 um partitions).
 
 .. list-table::
    :header-rows: 1
@@ -501,11 +504,11 @@ of its tracks at global routing, and its straps at 5.4 um take 32%.
      - 3.70% / 3.56% (25.9 mV)
      - bank 3's strap midpoints (682.3, 74.9 um)
    * - as in the first table
-     - 1.09% / 0.90% (7.6 mV)
+     - 1.14% / 1.04% (8.0 mV)
      - bank 3's strap midpoints (682.3, 74.9 um)
 
 The figures are the sign-off command's ``ir`` check on the routed top, in
-the top's last whole run and in run ir-2 of the record Top power grid.
+the top's last whole run and in run F1 of the record Top power grid.
 
 Scan
 ----

@@ -12,7 +12,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -21,14 +21,24 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # partitions: dense M6 straps over each partition drop onto its M5 supply
-# pins, so that no pin carries its current more than 1.35 um on its own M5
+# pins, so that no pin carries its current more than 0.9 um on its own M5.
+# The northern 32 um of a partition keep the strip's 10.8 um pitch, because
+# the buses that the north strip cannot take run there.
+set block [ord::get_db_block]
 set partitions {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    lappend partitions [[$inst getMaster] getName]
+    lappend partitions [$inst getMaster]
   }
 }
-define_pdn_grid -name partitions -macro -cells [lsort -unique $partitions] -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid partitions -layers {M5 M6}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+set bus_band 32.0
+foreach master [lsort -unique $partitions] {
+  set height [expr {[$master getHeight] / double([$block getDbUnitsPerMicron])}]
+  set dense_straps [expr {int(($height - $bus_band - 1.0) / 1.8)}]
+  set name [$master getName]
+  define_pdn_grid -name $name -macro -cells $name -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 1.0 -number_of_straps $dense_straps
+  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset [expr {1.0 + $dense_straps * 1.8}]
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
