@@ -20,10 +20,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own via arrays between M6 and M7 break the cut spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# partitions: dense M6 straps over each partition drop onto its M5 supply
-# pins, so that no pin carries its current more than 0.9 um on its own M5.
-# The northern 32 um of a partition keep the strip's 10.8 um pitch, because
-# the buses that the north strip cannot take run there.
+# partitions: dense M6 straps drop onto each partition's M5 supply pins,
+# so that below its northern 32 um no current runs more than 0.9 um along
+# the partition's own M5. That band keeps the strip's 10.8 um pitch,
+# because the buses that the north strip cannot take run there.
 set block [ord::get_db_block]
 set partitions {}
 foreach inst [$block getInsts] {
