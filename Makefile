@@ -90,7 +90,8 @@ test:
 # whole runs, outside CI: every level is laid out to GDS, the command runs on the
 # partitions and then the top, and the project's own checks run on their final netlists
 SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
-	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
+	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew \
+	check-drc-sram-pins check-drc-sram-pins-case
 
 signoff:
 	$(MAKE) signoff-bank
@@ -135,3 +136,28 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_files,$(level))))
 
 .PHONY: handoff $(addprefix $(HANDOFF)/,$(LEVELS))
 handoff: $(addprefix $(HANDOFF)/,$(LEVELS))
+
+# the top's drc markers of the rules that only the SRAM pins inside the partitions explain
+.PHONY: check-drc-sram-pins check-drc-sram-pins-case
+
+DRC_SRAM_RULES := M4.W.3 M4.S.2
+DRC_SRAM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_64x28))
+DRC_SRAM_DEFS := $(addprefix $(BUILD)/,$(addsuffix /pnr/results/6_final.def,top bank codec))
+
+# $(1) drc folder, $(2) report
+check_drc_sram_pins = mkdir -p $(dir $(2)); \
+	python3 scripts/check_drc_sram_pins.py --drc $(1) --top-def $(BUILD)/top/pnr/results/6_final.def \
+		--partition zsc_bank=$(BUILD)/bank/pnr/results/6_final.def \
+		--partition zsc_codec=$(BUILD)/codec/pnr/results/6_final.def \
+		$(addprefix --lef ,$(DRC_SRAM_LEFS)) $(DRC_SRAM_RULES) > $(2); \
+	status=$$?; cat $(2); \
+	test $$status -eq 0 && tail -n 1 $(2) | grep -q '^DRC SRAM PINS PASS$$'
+
+check-drc-sram-pins: $(CHECK_SIGNOFF)/zsc_top/report.json $(DRC_SRAM_DEFS) $(DRC_SRAM_LEFS) scripts/check_drc_sram_pins.py
+	@$(call check_drc_sram_pins,$(CHECK_SIGNOFF)/zsc_top/drc,$(CHECKS)/drc_sram_pins.txt)
+
+# one window report whose second M4.W.3 marker is moved 2 um south, off its SRAM's pins
+check-drc-sram-pins-case: $(DRC_SRAM_DEFS) $(DRC_SRAM_LEFS) scripts/check_drc_sram_pins.py
+	@! ( $(call check_drc_sram_pins,tests/cases/drc_sram_pins_off_pin,$(CHECKS)/drc_sram_pins_case.txt) )
+	@grep -q '^M4.W.3: markers 2, on SRAM pins 1, elsewhere 1$$' $(CHECKS)/drc_sram_pins_case.txt
+	@echo "the marker off the SRAM pins was found"
