@@ -105,6 +105,15 @@ slack,electrical`` on the run's DEF.
      - +21.3
      - +9.5 / +4.0
      - 0
+   * - C11
+     - the power grid's dense M6 straps (1.8 um) only below each
+       partition's northern 32 um, M6 and M7 elsewhere at 10.8 um
+     - +34.9
+     - 2,824 / 1,633
+     - 147 on 144
+     - +17.2
+     - +27.8 / +6.3
+     - 0
 
 Extraction against sign-off
 ---------------------------
@@ -175,5 +184,13 @@ yet routed (141.8 ps into 21 fF). C10 ends the stage with a pass that
 repairs slew and load limits and then sizes cells alone for setup, with
 the setup margin, on the wires as routed: three cells were sized up, and
 sign-off read +9.5 ps of setup and +4.0 ps of hold, with no slew or
-capacitance miss. The whole sign-off run of the top is on the layout of
-C10.
+capacitance miss.
+
+C11 takes the power grid that keeps M6 and M7 at 10.8 um in the north
+strip and in each partition's northern 32 um, where the buses run, with
+dense M6 straps only below (record Top power grid). Global routing
+overflows on 144 edges instead of 216, the ECO stage meets -184 ps
+instead of -209 ps before its first round and adds 1,633 hold buffers
+instead of 3,458, and sign-off reads +27.8 ps of setup and +6.3 ps of hold. The
+top's third whole sign-off run is on the layout of C10, its fourth on
+C11.
