@@ -10,6 +10,14 @@ $(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_files,designs/zsc
 # the top is built with the partitions as black boxes, from their port lists
 BLACKBOXES_top := zsc_bank zsc_codec
 
+# Engineering changes of the routed top, each a revision on its parent's layout: RTL and
+# bench patches applied in order to copies, and the partitions as the base top has them.
+ECO_LEVELS := eco1
+eco1_PARENT := $(BUILD)/top/pnr/results
+eco1_RTL_PATCHES := eco/eco1/release_term.patch
+eco1_BENCH_PATCHES := eco/eco1/wait_queue_bench.patch
+ECO_PARTITION_GDS := $(BUILD)/bank/pnr/results/6_final.gds $(BUILD)/codec/pnr/results/6_final.gds
+
 # A stamp's date moves only when the contents it lists change, so each stage reruns on a
 # change of content, not of date.
 define content_stamp
@@ -50,6 +58,7 @@ model:
 # own checks, each seen to fail on its bad case
 check-cases:
 	! tclsh scripts/vt_share.tcl tests/cases/vt_share_over.v $(SLVT_LIMIT_PCT) > /dev/null 2>&1
+	! tclsh scripts/eco_patch_size.tcl tests/cases/eco_patch_150_gates.txt $(ECO_GATE_LIMIT) > /dev/null 2>&1
 
 # sign-off checks at every landing
 CI_CHECKS := lock,design,bench,mutants
@@ -98,6 +107,7 @@ signoff:
 	$(MAKE) signoff-codec
 	$(MAKE) signoff-top
 	$(MAKE) CHECK_STAGE=final $(SIGNOFF_CHECKS)
+	$(MAKE) $(addprefix signoff-,$(ECO_LEVELS))
 	$(MAKE) handoff
 
 # hand-off views of every level for chip integration: GDS, DEF, netlist, constraints a mode,
@@ -161,3 +171,50 @@ check-drc-sram-pins-case: $(DRC_SRAM_DEFS) $(DRC_SRAM_LEFS) scripts/check_drc_sr
 	@! ( $(call check_drc_sram_pins,tests/cases/drc_sram_pins_off_pin,$(CHECKS)/drc_sram_pins_case.txt) )
 	@grep -q '^M4.W.3: markers 2, on SRAM pins 1, elsewhere 1$$' $(CHECKS)/drc_sram_pins_case.txt
 	@echo "the marker off the SRAM pins was found"
+# engineering changes: copies of the RTL and the bench with each revision's patches, the
+# functional patch of the parent's netlist, the layout steps in tools/eco.mk, and the sign-off
+ECO_GATE_LIMIT := 150
+
+# The patch is found by simulating both netlists with every cell's Liberty function, so it
+# reads the slow Liberty files of every threshold and the partitions' views.
+ECO_LIBERTY = $(call check_libraries,SS) $(BUILD)/bank/views/zsc_bank_slow.lib $(BUILD)/codec/views/zsc_codec_slow.lib
+
+# $(1) revision
+define eco_revision
+$(BUILD)/$(1)/rtl.sha256: FORCE
+	$$(call content_stamp,$$($(1)_RTL_PATCHES) $$(RTL_top) scripts/rtl_copy.sh,$(1))
+
+$(BUILD)/$(1)/bench.sha256: FORCE
+	$$(call content_stamp,$$($(1)_BENCH_PATCHES) $$(wildcard tb/*),$(1))
+
+$(BUILD)/$(1)/rtl/top/zsc_top.sv: $(BUILD)/$(1)/rtl.sha256
+	scripts/rtl_copy.sh rtl $(BUILD)/$(1) $$(foreach patch,$$($(1)_RTL_PATCHES),patch $$(patch))
+
+$(BUILD)/$(1)/tb/zsc_tb.sv: $(BUILD)/$(1)/bench.sha256
+	rm -rf $(BUILD)/$(1)/tb
+	cp -r tb $(BUILD)/$(1)/tb
+	$$(foreach patch,$$($(1)_BENCH_PATCHES),(cd $(BUILD)/$(1) && patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet) < $$(patch) &&) true
+
+$(BUILD)/$(1)/pnr/results/patch.txt: $($(1)_PARENT)/6_final.v $(BUILD)/$(1)/synth/zsc_top.v flow/eco/netlist_patch.py
+	@mkdir -p $$(@D)
+	python3 flow/eco/netlist_patch.py --old $$< --new $(BUILD)/$(1)/synth/zsc_top.v --lib $$(ECO_LIBERTY) \
+		--constant scan_en=0 --ignore 'port scan_out*' --prefix $(1) --out $$@.new --report $$(@D)/patch_report.txt
+	tclsh scripts/eco_patch_size.tcl $$@.new $(ECO_GATE_LIMIT)
+	mv $$@.new $$@
+
+.PHONY: $(1) signoff-$(1) $(HANDOFF)/$(1)
+$(1): $(BUILD)/$(1)/pnr/results/6_final.gds $(BUILD)/$(1)/tb/zsc_tb.sv
+
+signoff-$(1): $(1)
+	signoff run signoff/zsc_top_$(1).toml
+
+$(HANDOFF)/$(1): $(1)
+	rm -rf $$@ && mkdir -p $$@
+	cp $(addprefix $(BUILD)/$(1)/pnr/results/6_final.,gds v spef def) $$@/
+	cp constraints/zsc_top.func.sdc constraints/zsc_top.shift.sdc $$@/
+	cd $$@ && sha256sum * > SHA256SUMS
+endef
+
+$(foreach revision,$(ECO_LEVELS),$(eval $(call eco_revision,$(revision))))
+
+handoff: $(addprefix $(HANDOFF)/,$(ECO_LEVELS))

@@ -1,0 +1,315 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design parent.odb parent.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set eco $::env(ECO_NAME)
+
+# timing of the parent on its routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# the scoreboard's room and the hub, as the floorplan left them
+set room_property [odb::dbStringProperty_find $block scoreboard_room]
+if { $room_property == "NULL" } {
+  utl::error FLW 971 "the database keeps no scoreboard_room"
+}
+lassign [$room_property getValue] room_x0 room_y0 room_x1 room_y1
+set hub_west [expr { [[[$block findInst u_bank1] getBBox] xMax] / double($units) }]
+set hub_east [expr { [[[$block findInst u_codec] getBBox] xMin] / double($units) }]
+utl::info FLW 972 "scoreboard room $room_x0 $room_y0 $room_x1 $room_y1, hub $hub_west to $hub_east"
+
+global_route -start_incremental
+
+# the patch, line by line; every net whose pins change is routed again
+set touched [dict create]
+set new_insts {}
+set new_registers {}
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set patch [open $::env(ECO_PATCH)]
+while { [gets $patch line] >= 0 } {
+  set words [split $line " "]
+  set kind [lindex $words 0]
+  switch $kind {
+    net {
+      odb::dbNet_create $block [lindex $words 1]
+    }
+    cell {
+      lassign [lrange $words 1 2] name master_name
+      set master [$db findMaster $master_name]
+      if { $master == "NULL" } {
+        utl::error FLW 973 "no master $master_name"
+      }
+      lappend new_insts [odb::dbInst_create $block $master $name]
+    }
+    register {
+      # The layout's registers are scan flops, so a new register is the scan flop of its
+      # drive and threshold, shifting while scan_en is high.
+      lassign [lrange $words 1 2] name master_name
+      if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt] } {
+        utl::error FLW 974 "no scan flop for $master_name"
+      }
+      set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+      [$inst findITerm SE] connect $scan_en_net
+      lappend new_insts $inst
+      lappend new_registers $inst
+    }
+    connect - move {
+      lassign [lrange $words 1 3] name pin net_name
+      set inst [$block findInst $name]
+      set net [$block findNet $net_name]
+      if { $inst == "NULL" || $net == "NULL" } {
+        utl::error FLW 975 "patch line names what the database lacks: $line"
+      }
+      set iterm [$inst findITerm $pin]
+      set old_net [$iterm getNet]
+      if { $old_net != "NULL" } {
+        dict set touched [$old_net getName] 1
+        $iterm disconnect
+      }
+      $iterm connect $net
+      dict set touched $net_name 1
+    }
+    clock {
+      # new registers join the clock leaf of their nearest register, after placement
+    }
+    remove {
+      set inst [$block findInst [lindex $words 1]]
+      if { $inst == "NULL" } {
+        utl::error FLW 976 "no cell [lindex $words 1] to remove"
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && [$iterm isSignal] } {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    default {
+      utl::error FLW 977 "patch line not understood: $line"
+    }
+  }
+}
+close $patch
+utl::info FLW 978 "[llength $new_insts] new cells, [dict size $touched] nets with other pins"
+
+# filler and decap cells by row, to give way to new cells
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE_SPACER" && ![string match DECAP* [$master getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+foreach row [dict keys $fill_rows] {
+  dict set fill_rows $row [lsort -integer -index 0 [dict get $fill_rows $row]]
+}
+
+# The nearest run of touching fill cells that is wide enough is removed and the new cell
+# takes its place, so that no other cell moves.
+proc place_on_fill { inst x y } {
+  global fill_rows
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  dict for {row cells} $fill_rows {
+    set dy [expr { abs($row - $y) }]
+    if { $best != {} && $dy >= [lindex $best 0] } {
+      continue
+    }
+    set count [llength $cells]
+    for { set i 0 } { $i < $count } { incr i } {
+      lassign [lindex $cells $i] start end
+      set cost [expr { $dy + abs($start - $x) }]
+      if { $best != {} && $cost >= [lindex $best 0] } {
+        continue
+      }
+      set j $i
+      while { $end - $start < $width && $j + 1 < $count && [lindex $cells [expr { $j + 1 }] 0] == $end } {
+        incr j
+        set end [lindex $cells $j 1]
+      }
+      if { $end - $start >= $width } {
+        set best [list $cost $row $i $j]
+      }
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 979 "no room for [$inst getName]"
+  }
+  lassign $best cost row i j
+  set cells [dict get $fill_rows $row]
+  set first [lindex $cells $i 2]
+  set orient [$first getOrient]
+  set start [lindex $cells $i 0]
+  foreach item [lrange $cells $i $j] {
+    odb::dbInst_destroy [lindex $item 2]
+  }
+  dict set fill_rows $row [lreplace $cells $i $j]
+  $inst setOrient $orient
+  $inst setLocation $start $row
+  $inst setPlacementStatus PLACED
+}
+
+# New cells go next to the cells they connect. Those whose neighbours lie in the hub are held
+# to the scoreboard's room; the scoreboard's entries of the outer banks sit by those banks, up
+# to 400 um away, and their new cells stay with them.
+set in_room 0
+foreach inst $new_insts {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$net getName] == [$scan_en_net getName] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if { $neighbour == $inst || ![$neighbour isPlaced] || [$neighbour isBlock] } {
+        continue
+      }
+      set box [$neighbour getBBox]
+      set xs [expr { $xs + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set ys [expr { $ys + ([$box yMin] + [$box yMax]) / 2.0 }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    set x [expr { ($room_x0 + $room_x1) / 2.0 * $units }]
+    set y [expr { ($room_y0 + $room_y1) / 2.0 * $units }]
+  } else {
+    set x [expr { $xs / $count }]
+    set y [expr { $ys / $count }]
+  }
+  if { $x > $hub_west * $units && $x < $hub_east * $units } {
+    set x [expr { min(max($x, $room_x0 * $units), $room_x1 * $units) }]
+    set y [expr { min(max($y, $room_y0 * $units), $room_y1 * $units) }]
+    incr in_room
+  }
+  place_on_fill $inst [expr { int($x) }] [expr { int($y) }]
+}
+utl::info FLW 980 "$in_room of [llength $new_insts] new cells placed in the scoreboard's room"
+
+# New registers take the clock leaf of the nearest register of the same clock, and join its
+# scan chain right after that register. SDFH has only QN, so each flop inverts the shifted bit,
+# as the chain file says.
+if { [llength $new_registers] > 0 } {
+  set clock_flops {}
+  foreach cell [all_registers -clock [get_clocks clk] -cells] {
+    set flop [sta::sta_to_db_inst $cell]
+    if { [string match SDFH* [[$flop getMaster] getName]] && [lsearch $new_registers $flop] < 0 } {
+      lappend clock_flops $flop
+    }
+  }
+  set chains [open $::env(ECO_CHAINS_IN)]
+  set chain_lines [split [string trimright [read $chains] "\n"] "\n"]
+  close $chains
+
+  # the top's clk chain
+  set header_index -1
+  set members {}
+  for { set i 0 } { $i < [llength $chain_lines] } { incr i } {
+    set fields [lindex $chain_lines $i]
+    if { [lindex $fields 0] == "chain" } {
+      set header_index [expr { [lindex $fields 3] == "clk" ? $i : -1 }]
+      continue
+    }
+    if { $header_index >= 0 } {
+      lappend members [lindex $fields 1]
+    }
+  }
+  if { [llength $members] == 0 } {
+    utl::error FLW 981 "no clk scan chain in $::env(ECO_CHAINS_IN)"
+  }
+
+  foreach flop $new_registers {
+    set box [$flop getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set nearest ""
+    set nearest_distance 0
+    foreach other $clock_flops {
+      set other_box [$other getBBox]
+      set distance [expr { abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y) }]
+      set position [lsearch -exact $members [$other getName]]
+      if { $position < 0 || $position == [llength $members] - 1 } {
+        continue
+      }
+      if { $nearest == "" || $distance < $nearest_distance } {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    set leaf [[$nearest findITerm CLK] getNet]
+    [$flop findITerm CLK] connect $leaf
+    dict set touched [$leaf getName] 1
+
+    set position [lsearch -exact $members [$nearest getName]]
+    set next [$block findInst [lindex $members [expr { $position + 1 }]]]
+    set shift_net [[$nearest findITerm QN] getNet]
+    [$flop findITerm SI] connect $shift_net
+    set next_si [$next findITerm SI]
+    $next_si disconnect
+    $next_si connect [[$flop findITerm QN] getNet]
+    dict set touched [$shift_net getName] 1
+    set members [linsert $members [expr { $position + 1 }] [$flop getName]]
+    utl::info FLW 982 "[$flop getName] on clock leaf [$leaf getName], in the clk chain after [$nearest getName]"
+  }
+
+  set chains [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  set header_index -1
+  foreach line $chain_lines {
+    if { [lindex $line 0] == "chain" } {
+      if { [lindex $line 3] == "clk" } {
+        set header_index 1
+        puts $chains [lreplace $line 9 9 [llength $members]]
+        set position 0
+        foreach name $members {
+          puts $chains "$position $name"
+          incr position
+        }
+      } else {
+        set header_index -1
+        puts $chains $line
+      }
+    } elseif { $header_index < 0 } {
+      puts $chains $line
+    }
+  }
+  close $chains
+} else {
+  file copy -force $::env(ECO_CHAINS_IN) $::env(RESULTS_DIR)/scan_chains.txt
+}
+
+check_placement -verbose
+
+# wires of every net whose pins changed are routed anew
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill where the new cells left gaps
+filler_placement -prefix ${eco}_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing of the revision on its routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
