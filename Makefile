@@ -12,10 +12,13 @@ BLACKBOXES_top := zsc_bank zsc_codec
 
 # Engineering changes of the routed top, each a revision on its parent's layout: RTL and
 # bench patches applied in order to copies, and the partitions as the base top has them.
-ECO_LEVELS := eco1
+ECO_LEVELS := eco1 eco2
 eco1_PARENT := $(BUILD)/top/pnr/results
+eco2_PARENT := $(BUILD)/eco1/pnr/results
 eco1_RTL_PATCHES := eco/eco1/release_term.patch
+eco2_RTL_PATCHES := $(eco1_RTL_PATCHES) eco/eco2/event_flags.patch
 eco1_BENCH_PATCHES := eco/eco1/wait_queue_bench.patch
+eco2_BENCH_PATCHES := $(eco1_BENCH_PATCHES) eco/eco2/event_flags_bench.patch
 ECO_PARTITION_GDS := $(BUILD)/bank/pnr/results/6_final.gds $(BUILD)/codec/pnr/results/6_final.gds
 
 # A stamp's date moves only when the contents it lists change, so each stage reruns on a
@@ -108,6 +111,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) CHECK_STAGE=final $(SIGNOFF_CHECKS)
 	$(MAKE) $(addprefix signoff-,$(ECO_LEVELS))
+	$(MAKE) eco-bench-cases scan-shift-eco2
 	$(MAKE) handoff
 
 # hand-off views of every level for chip integration: GDS, DEF, netlist, constraints a mode,
@@ -195,9 +199,13 @@ $(BUILD)/$(1)/tb/zsc_tb.sv: $(BUILD)/$(1)/bench.sha256
 	cp -r tb $(BUILD)/$(1)/tb
 	$$(foreach patch,$$($(1)_BENCH_PATCHES),(cd $(BUILD)/$(1) && patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet) < $$(patch) &&) true
 
-$(BUILD)/$(1)/pnr/results/patch.txt: $($(1)_PARENT)/6_final.v $(BUILD)/$(1)/synth/zsc_top.v flow/eco/netlist_patch.py
+# the parent's netlist by content, since its layout may be written anew with the same netlist
+$(BUILD)/$(1)/patch_inputs.sha256: $($(1)_PARENT)/6_final.v $(BUILD)/$(1)/synth/zsc_top.v FORCE
+	$$(call content_stamp,$($(1)_PARENT)/6_final.v $(BUILD)/$(1)/synth/zsc_top.v flow/eco/netlist_patch.py,$(1))
+
+$(BUILD)/$(1)/pnr/results/patch.txt: $(BUILD)/$(1)/patch_inputs.sha256
 	@mkdir -p $$(@D)
-	python3 flow/eco/netlist_patch.py --old $$< --new $(BUILD)/$(1)/synth/zsc_top.v --lib $$(ECO_LIBERTY) \
+	PYTHONHASHSEED=0 python3 flow/eco/netlist_patch.py --old $($(1)_PARENT)/6_final.v --new $(BUILD)/$(1)/synth/zsc_top.v --lib $$(ECO_LIBERTY) \
 		--constant scan_en=0 --ignore 'port scan_out*' --prefix $(1) --out $$@.new --report $$(@D)/patch_report.txt
 	tclsh scripts/eco_patch_size.tcl $$@.new $(ECO_GATE_LIMIT)
 	mv $$@.new $$@
@@ -216,5 +224,34 @@ $(HANDOFF)/$(1): $(1)
 endef
 
 $(foreach revision,$(ECO_LEVELS),$(eval $(call eco_revision,$(revision))))
+
+# Each revision's changed runs of the testbench, seen to fail on the parent's RTL.
+eco1_PARENT_RTL := rtl
+eco2_PARENT_RTL := $(BUILD)/eco1/rtl
+eco1_CHANGED_RUNS := wait_queue
+eco2_CHANGED_RUNS := registers core_reset
+ECO_BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	--x-initial unique --x-assign unique -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' --top-module zsc_tb
+
+define eco_bench_case
+$(BUILD)/$(1)/parent_bench/Vzsc_tb: $(BUILD)/$(1)/tb/zsc_tb.sv $$(patsubst rtl/%,$($(1)_PARENT_RTL)/%,$$(RTL_top))
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(ECO_BENCH_BUILD) -I$(BUILD)/$(1)/tb --Mdir $$(@D) $$(patsubst rtl/%,$($(1)_PARENT_RTL)/%,$$(RTL_top)) \
+		$$(wildcard $($(1)_PARENT_RTL)/macros/*.sv) $(BUILD)/$(1)/tb/zsc_tb_pkg.sv $(BUILD)/$(1)/tb/zsc_tb.sv \
+		> $(BUILD)/$(1)/parent_bench.log 2>&1 || { grep -m 20 '^%Error' $(BUILD)/$(1)/parent_bench.log; exit 1; }
+
+eco-bench-case-$(1): $(BUILD)/$(1)/parent_bench/Vzsc_tb
+	@for run in $$($(1)_CHANGED_RUNS); do \
+		! tools/run_bench.sh $$< $(BUILD)/$(1)/parent_runs $(1)-parent $$$$run > $(BUILD)/$(1)/parent_runs.log || exit 1; \
+		grep -q '^BENCH FAIL' $(BUILD)/$(1)/parent_runs/$$$$run.log || exit 1; \
+		grep -m 1 '^error' $(BUILD)/$(1)/parent_runs/$$$$run.log; \
+	done
+	@echo "$(1): the changed runs fail on the parent's RTL"
+endef
+
+$(foreach revision,$(ECO_LEVELS),$(eval $(call eco_bench_case,$(revision))))
+
+.PHONY: eco-bench-cases $(addprefix eco-bench-case-,$(ECO_LEVELS))
+eco-bench-cases: $(addprefix eco-bench-case-,$(ECO_LEVELS))
 
 handoff: $(addprefix $(HANDOFF)/,$(ECO_LEVELS))

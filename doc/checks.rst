@@ -526,3 +526,65 @@ The widest plain channel is 4.016 um. ``make check-channels-case`` moves
 bank 0 of the same DEF 10 um west (``tests/cases/channels_partition_moved.tcl``)
 and passes only if the check fails on the 14.016 um channel between bank 0
 and bank 1.
+
+Engineering change revisions
+----------------------------
+
+Each revision is a patch of its parent's routed layout: ECO 1 of the base
+top, ECO 2 of ECO 1. ``make eco1`` and ``make eco2`` copy ``rtl/`` and
+``tb/`` into ``build/ecoN/`` with the revision's patches from ``eco/``
+applied in order, synthesize the changed RTL with the project's own script,
+and write the functional patch of the parent's netlist with
+``flow/eco/netlist_patch.py``. ``flow/eco/eco.tcl`` applies it to the
+parent's routed database, and the revision's final database, DEF, netlist,
+parasitics, constraints and GDS are then made as the top's are, in
+``build/ecoN/pnr/results/``. ``make signoff-eco1`` and ``signoff-eco2`` run
+the sign-off command on ``signoff/zsc_top_eco1.toml`` and
+``signoff/zsc_top_eco2.toml``.
+
+The patch is found by simulation and then proved. Both netlists are
+simulated on the same 4,096 random patterns, with registers, partitions and
+ports paired by name and ``scan_en`` held at 0. Each register, partition
+pin and output port whose input differs is a changed point. A gate of the
+layout whose output the new netlist no longer computes is held at 0 and at 1
+in turn to find the values that the points behind it need, and gets them by
+moving one input to an existing net, a new two-input gate, or a copy of the
+new netlist's logic, cheapest first. An edit is kept only where it lowers
+the disagreement at the points behind it and breaks no point that agreed.
+Every point is then proved equal by the SMT solver z3, and so is every net
+of the new netlist that the patch takes from the layout. A counterexample
+becomes one more pattern and the patch is found again, up to six times.
+No patch file is written while a point differs.
+
+``scripts/eco_patch_size.tcl`` counts the gates of a patch: every new cell
+and every new register. Moved inputs and removed cells are listed beside
+them but not counted. It fails at 150 or more, and ``make check-cases``
+runs it on ``tests/cases/eco_patch_150_gates.txt``, which it must refuse.
+
+The revisions change two runs each of the testbench, by patches in
+``eco/``. Each changed run fails on the parent's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Run
+     - Directed check
+   * - ECO 1
+     - ``wait_queue``
+     - a stencil-disabled quad of each bank returns while the reads of its
+       stencil tile are held, and a stencil-enabled quad of the same kind
+       stays outstanding
+   * - ECO 2
+     - ``registers``
+     - for each bank, a flush asks to evict depth tiles whose stencil fills
+       are held; only bit ``4+b`` of ``EVENT`` is then set, a write of 0
+       leaves it and a write of 1 clears it
+   * - ECO 2
+     - ``core_reset``
+     - bank 2's bit is set before the reset in mid-traffic and reads 0
+       after it
+
+``make scan-shift-eco2`` shifts every chain of the ECO 2 revision, whose
+top ``clk`` chain holds the four new flags, with the partitions' routed
+netlists.

@@ -754,4 +754,6 @@ parks without allocating and waits for the fill.
 
 ECO 2 sets bit ``4+b`` of ``EVENT`` when the scoreboard refuses an eviction
 of bank ``b`` because the other plane is busy. The bit stays set until
-software writes 1 to it.
+software writes 1 to it. A write of 0 leaves it as it is, ``rst_n`` clears
+it, and a refusal in the cycle in which a write of 1 takes effect leaves it
+set.

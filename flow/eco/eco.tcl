@@ -12,6 +12,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
 
 # the scoreboard's room and the hub, as the floorplan left them
 set room_property [odb::dbStringProperty_find $block scoreboard_room]
@@ -48,13 +50,12 @@ while { [gets $patch line] >= 0 } {
     }
     register {
       # The layout's registers are scan flops, so a new register is the scan flop of its
-      # drive and threshold, shifting while scan_en is high.
+      # drive and threshold.
       lassign [lrange $words 1 2] name master_name
       if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt] } {
         utl::error FLW 974 "no scan flop for $master_name"
       }
       set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-      [$inst findITerm SE] connect $scan_en_net
       lappend new_insts $inst
       lappend new_registers $inst
     }
@@ -83,7 +84,7 @@ while { [gets $patch line] >= 0 } {
         utl::error FLW 976 "no cell [lindex $words 1] to remove"
       }
       foreach iterm [$inst getITerms] {
-        if { [$iterm getNet] != "NULL" && [$iterm isSignal] } {
+        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
           dict set touched [[$iterm getNet] getName] 1
         }
       }
@@ -196,9 +197,10 @@ foreach inst $new_insts {
 }
 utl::info FLW 980 "$in_room of [llength $new_insts] new cells placed in the scoreboard's room"
 
-# New registers take the clock leaf of the nearest register of the same clock, and join its
-# scan chain right after that register. SDFH has only QN, so each flop inverts the shifted bit,
-# as the chain file says.
+# New registers take the clock leaf and the scan_en branch of the nearest register of the same
+# clock, and join its scan chain right after that register. A scan enable taken from the port's
+# own net missed hold by 76 ps, since every other flop sits behind the scan_en tree. SDFH has only
+# QN, so each flop inverts the shifted bit, as the chain file says.
 if { [llength $new_registers] > 0 } {
   set clock_flops {}
   foreach cell [all_registers -clock [get_clocks clk] -cells] {
@@ -237,8 +239,9 @@ if { [llength $new_registers] > 0 } {
     foreach other $clock_flops {
       set other_box [$other getBBox]
       set distance [expr { abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y) }]
+      # a synchronizer's stages feed nothing but the next stage and the chain
       set position [lsearch -exact $members [$other getName]]
-      if { $position < 0 || $position == [llength $members] - 1 } {
+      if { $position < 0 || $position == [llength $members] - 1 || [string match *sync* [$other getName]] } {
         continue
       }
       if { $nearest == "" || $distance < $nearest_distance } {
@@ -249,6 +252,9 @@ if { [llength $new_registers] > 0 } {
     set leaf [[$nearest findITerm CLK] getNet]
     [$flop findITerm CLK] connect $leaf
     dict set touched [$leaf getName] 1
+    set enable [[$nearest findITerm SE] getNet]
+    [$flop findITerm SE] connect $enable
+    dict set touched [$enable getName] 1
 
     set position [lsearch -exact $members [$nearest getName]]
     set next [$block findInst [lindex $members [expr { $position + 1 }]]]
@@ -268,7 +274,8 @@ if { [llength $new_registers] > 0 } {
     if { [lindex $line 0] == "chain" } {
       if { [lindex $line 3] == "clk" } {
         set header_index 1
-        puts $chains [lreplace $line 9 9 [llength $members]]
+        regsub {flops [0-9]+} $line "flops [llength $members]" header
+        puts $chains $header
         set position 0
         foreach name $members {
           puts $chains "$position $name"
@@ -309,6 +316,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
