@@ -43,3 +43,17 @@ $(BUILD)/$(1)/pnr/results/6_final.gds: $(BUILD)/$(1)/pnr/results/6_final.odb $(E
 endef
 
 $(foreach revision,$(ECO_LEVELS),$(eval $(call eco_tool_steps,$(revision))))
+
+# Scan shift through every chain of the ECO 2 revision, whose top clk chain holds the four new
+# flags; the partitions' chains are those of their routed netlists.
+ECO_SCAN_NETLISTS = $(BUILD)/bank/pnr/results/6_final.v $(BUILD)/codec/pnr/results/6_final.v $(BUILD)/eco2/pnr/results/6_final.v
+
+$(CHECKS)/scan/eco2_chains.txt: $(call check_chains,bank) $(call check_chains,codec) $(BUILD)/eco2/pnr/results/6_final.v
+	@mkdir -p $(@D)
+	@{ $(foreach entry,$(SCAN_PARTITION_CHAINS),awk -v offset=$(lastword $(subst :, ,$(entry))) \
+		'/^chain / { $$2 += offset; $$6 = "scan_in[" $$2 "]"; $$8 = "scan_out[" $$2 "]" } { print }' \
+		$(call check_chains,$(firstword $(subst :, ,$(entry)))) &&) cat $(BUILD)/eco2/pnr/results/scan_chains.txt; } > $@
+
+.PHONY: scan-shift-eco2
+scan-shift-eco2: $(ECO_SCAN_NETLISTS) $(CHECKS)/scan/eco2_chains.txt $(SCAN_MODELS)
+	@$(call scan_shift,top,12,$(ECO_SCAN_NETLISTS),$(CHECKS)/scan/eco2_chains.txt,-DSCAN_FABRIC_CLOCK,$(CHECKS)/scan/eco2.log)
