@@ -157,37 +157,78 @@ proc place_on_fill { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-# New cells go next to the cells they connect. Those whose neighbours lie in the hub are held
-# to the scoreboard's room; the scoreboard's entries of the outer banks sit by those banks, up
-# to 400 um away, and their new cells stay with them.
-set in_room 0
+# New cells go where the pins they connect are: a few passes move each new cell to the mean
+# of its drivers and loads, new ones included, while new registers, the scoreboard's flags,
+# stay in the scoreboard's room. A cell that ends in the hub is held to the room. The
+# scoreboard's entries of the outer banks sit by those banks, up to 400 um away, and new cells
+# of theirs stay with them. Partition pins are left out of the mean: they are registered, so
+# their long wires cost less than a detour of the logic, which took a flag's input 160 um east
+# of the room and back in one layout of ECO 2 and missed the 1 ns bound by 350 ps.
+proc pin_location { iterm } {
+  global new_cell_places
+  set inst [$iterm getInst]
+  if { [dict exists $new_cell_places [$inst getName]] } {
+    return [dict get $new_cell_places [$inst getName]]
+  }
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list $x $y]
+}
+
+set room_x [expr { ($room_x0 + $room_x1) / 2.0 * $units }]
+set room_y [expr { ($room_y0 + $room_y1) / 2.0 * $units }]
+set new_cell_places [dict create]
 foreach inst $new_insts {
-  set xs 0.0
-  set ys 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$net getName] == [$scan_en_net getName] } {
+  dict set new_cell_places [$inst getName] [list $room_x $room_y]
+}
+for { set pass 0 } { $pass < 10 } { incr pass } {
+  foreach inst $new_insts {
+    if { [lsearch -exact $new_registers $inst] >= 0 } {
       continue
     }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if { $neighbour == $inst || ![$neighbour isPlaced] || [$neighbour isBlock] } {
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
         continue
       }
-      set box [$neighbour getBBox]
-      set xs [expr { $xs + ([$box xMin] + [$box xMax]) / 2.0 }]
-      set ys [expr { $ys + ([$box yMin] + [$box yMax]) / 2.0 }]
+      set points {}
+      foreach other [$net getITerms] {
+        if { [$other getInst] == $inst || [[$other getInst] isBlock] } {
+          continue
+        }
+        if { ([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [$other isInputSignal]) } {
+          lappend points [pin_location $other]
+        }
+      }
+      if { [llength $points] == 0 } {
+        continue
+      }
+      set px 0.0
+      set py 0.0
+      foreach point $points {
+        set px [expr { $px + [lindex $point 0] }]
+        set py [expr { $py + [lindex $point 1] }]
+      }
+      set xs [expr { $xs + $px / [llength $points] }]
+      set ys [expr { $ys + $py / [llength $points] }]
       incr count
     }
+    if { $count > 0 } {
+      dict set new_cell_places [$inst getName] [list [expr { $xs / $count }] [expr { $ys / $count }]]
+    }
   }
-  if { $count == 0 } {
-    set x [expr { ($room_x0 + $room_x1) / 2.0 * $units }]
-    set y [expr { ($room_y0 + $room_y1) / 2.0 * $units }]
-  } else {
-    set x [expr { $xs / $count }]
-    set y [expr { $ys / $count }]
-  }
+}
+
+set in_room 0
+foreach inst $new_insts {
+  lassign [dict get $new_cell_places [$inst getName]] x y
   if { $x > $hub_west * $units && $x < $hub_east * $units } {
     set x [expr { min(max($x, $room_x0 * $units), $room_x1 * $units) }]
     set y [expr { min(max($y, $room_y0 * $units), $room_y1 * $units) }]
@@ -195,6 +236,7 @@ foreach inst $new_insts {
   }
   place_on_fill $inst [expr { int($x) }] [expr { int($y) }]
 }
+set new_cell_places [dict create]
 utl::info FLW 980 "$in_room of [llength $new_insts] new cells placed in the scoreboard's room"
 
 # New registers take the clock leaf and the scan_en branch of the nearest register of the same
@@ -293,6 +335,69 @@ if { [llength $new_registers] > 0 } {
 } else {
   file copy -force $::env(ECO_CHAINS_IN) $::env(RESULTS_DIR)/scan_chains.txt
 }
+
+# A new cell whose partner sits far away, such as a flag set by bank 3's evict message 350 um
+# east of the room, drives or is driven by a long wire: the first layout of ECO 2 broke the slew
+# limit at 17 pins, up to 794 ps. Each such connection gets repeaters at most 100 um apart, each
+# on the fill nearest its point on the line. Repeaters every 60 um cost the register read
+# across the clock crossing 170 ps beyond its 1 ns bound.
+set span [expr { 100 * $units }]
+
+# the new cells are small, so wires that they drive are cut at 70 um
+set new_span [expr { 70 * $units }]
+set repeaters 0
+set connections {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [lsearch {CLK SE SI} [[$iterm getMTerm] getName]] >= 0 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] == $inst } {
+        continue
+      }
+      if { [$iterm isInputSignal] && [$other isOutputSignal] } {
+        lappend connections [list $other $iterm]
+      } elseif { [$iterm isOutputSignal] && [$other isInputSignal] } {
+        lappend connections [list $iterm $other]
+      }
+    }
+  }
+}
+# A new load more than 20 um from an existing driver also gets a repeater next to that driver,
+# so that the driver's other paths see one more pin and no more wire: without it a new address
+# decode slowed the register file's read of other words by 6 ps past the base's worst path.
+foreach connection $connections {
+  lassign $connection source load
+  lassign [pin_location $source] source_x source_y
+  lassign [pin_location $load] load_x load_y
+  set distance [expr { abs($source_x - $load_x) + abs($source_y - $load_y) }]
+  set isolate [expr { [lsearch -exact $new_insts [$source getInst]] < 0 && $distance > 20 * $units }]
+  if { $isolate } {
+    set count [expr { int(ceil($distance / double($span))) }]
+  } else {
+    set count [expr { int($distance / $new_span) }]
+  }
+  set target $load
+  for { set k 1 } { $k <= $count } { incr k } {
+    set share [expr { $isolate ? ($k - 0.05) / $count : $k / ($count + 1.0) }]
+    set x [expr { $load_x + ($source_x - $load_x) * $share }]
+    set y [expr { $load_y + ($source_y - $load_y) * $share }]
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [sta::db_to_sta_pin $target] \
+      -location [list [expr { $x / $units }] [expr { $y / $units }]] -buffer_name ${eco}_repeater -net_name ${eco}_repeater_net]
+    set buffer [$block findInst [$buffer getName]]
+    place_on_fill $buffer [expr { int($x) }] [expr { int($y) }]
+    foreach buffer_pin [$buffer getITerms] {
+      if { [$buffer_pin getNet] != "NULL" && [[$buffer_pin getNet] getSigType] == "SIGNAL" } {
+        dict set touched [[$buffer_pin getNet] getName] 1
+      }
+    }
+    set target [$buffer findITerm A]
+    incr repeaters
+  }
+}
+utl::info FLW 984 "$repeaters repeaters on [llength $connections] connections of the new cells"
 
 check_placement -verbose
 
