@@ -19,7 +19,7 @@ eco1_RTL_PATCHES := eco/eco1/release_term.patch
 eco2_RTL_PATCHES := $(eco1_RTL_PATCHES) eco/eco2/event_flags.patch
 eco1_BENCH_PATCHES := eco/eco1/wait_queue_bench.patch
 eco2_BENCH_PATCHES := $(eco1_BENCH_PATCHES) eco/eco2/event_flags_bench.patch
-ECO_PARTITION_GDS := $(BUILD)/bank/pnr/results/6_final.gds $(BUILD)/codec/pnr/results/6_final.gds
+ECO_PARTITION_GDS := $(BUILD)/top/pnr/partitions/zsc_bank.gds $(BUILD)/top/pnr/partitions/zsc_codec.gds
 
 # A stamp's date moves only when the contents it lists change, so each stage reruns on a
 # change of content, not of date.
