@@ -72,8 +72,8 @@
      exact_counts();
      draw_state_bits();
    endtask
-@@ -1033,11 +1091,16 @@
-     bit first_done;
+@@ -1034,11 +1092,16 @@
+     bit asserted;
      int unsigned reads_before;
  
 -    phase("traffic before a core reset");
@@ -87,6 +87,6 @@
      stimulus.sweep(4, 10);
      stimulus.traffic(100, 4, 10);
 +    reg_expect(ADDR_EVENT, 32'h40, 32'hF0);
-     for (int n = 0; n < 8000 && l2.unacked_writes() < 2; n++)
-       @(negedge clk);
-     cycles(random.below(3));
+ 
+     // rst_n falls between clk edges after the first wait state of an AHB-Lite write to bank 0's
+     // hit counter, with L2 writes unacknowledged; the write ends OKAY or ERROR, and the reset
