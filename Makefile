@@ -100,19 +100,78 @@ test:
 	test $$failed -eq 0
 
 # whole runs, outside CI: every level is laid out to GDS, the command runs on the
-# partitions and then the top, and the project's own checks run on their final netlists
+# partitions and then the top, and the project's own checks run on their final netlists.
+# Layouts run side by side; the command's whole runs come one at a time, each writing its
+# verdict to a status file, and the last step fails unless every one gave SIGNOFF PASS.
 SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
 	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew \
 	check-drc-sram-pins check-drc-sram-pins-case
+SIGNOFF_CORES := 6
+SIGNOFF_PARALLEL := 3
+WHOLE := $(BUILD)/signoff/whole
+
+# $(1) run, $(2) configuration
+define whole_run
+	@mkdir -p $(WHOLE)
+	@echo "whole sign-off run $(1) started $$$$(date -u +%H:%M)"
+	-signoff run $(2) -j $(SIGNOFF_CORES) --record > $(WHOLE)/$(1).log 2>&1; echo $$$$? > $(WHOLE)/$(1).status
+	@echo "whole sign-off run $(1) ended $$$$(date -u +%H:%M): $$$$(tail -n 1 $(WHOLE)/$(1).log)"
+endef
+
+.PHONY: whole-bank whole-codec whole-top whole-eco1 whole-eco2 layout-eco1 layout-eco2 final-checks eco-checks \
+	whole-runs signoff-verdict
+whole-bank: gds-bank views-bank
+	$(call whole_run,bank,signoff/zsc_bank.toml)
+
+whole-codec: gds-codec views-codec | whole-bank
+	$(call whole_run,codec,signoff/zsc_codec.toml)
+
+whole-top: gds-top | whole-codec
+	$(call whole_run,top,signoff/zsc_top.toml)
+
+# each revision is laid out once its parent's layout is there, beside the parent's run
+layout-eco1: gds-top
+	$(MAKE) eco1
+
+layout-eco2: layout-eco1
+	$(MAKE) eco2
+
+whole-eco1: layout-eco1 | whole-top
+	$(call whole_run,eco1,signoff/zsc_top_eco1.toml)
+
+whole-eco2: layout-eco2 | whole-eco1
+	$(call whole_run,eco2,signoff/zsc_top_eco2.toml)
+
+final-checks: whole-top
+	-$(MAKE) -k CHECK_STAGE=final $(SIGNOFF_CHECKS); echo $$? > $(WHOLE)/final_checks.status
+
+eco-checks: layout-eco2
+	-$(MAKE) -k eco-bench-cases scan-shift-eco2; echo $$? > $(WHOLE)/eco_checks.status
+
+whole-runs: final-checks eco-checks whole-eco2
+
+WHOLE_RUNS := bank codec top eco1 eco2
+
+signoff-verdict:
+	@status=0; \
+	for run in $(WHOLE_RUNS); do \
+		verdict=$$(tail -n 1 $(WHOLE)/$$run.log 2>/dev/null); \
+		echo "$$run: $${verdict:-no verdict}"; \
+		case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
+	done; \
+	for step in final_checks eco_checks; do \
+		result=$$(cat $(WHOLE)/$$step.status 2>/dev/null); \
+		echo "$$step: exit $${result:-none}"; \
+		test "$$result" = 0 || status=1; \
+	done; \
+	exit $$status
 
 signoff:
-	$(MAKE) signoff-bank
-	$(MAKE) signoff-codec
-	$(MAKE) signoff-top
-	$(MAKE) CHECK_STAGE=final $(SIGNOFF_CHECKS)
-	$(MAKE) $(addprefix signoff-,$(ECO_LEVELS))
-	$(MAKE) eco-bench-cases scan-shift-eco2
-	$(MAKE) handoff
+	rm -f $(WHOLE)/*.status $(WHOLE)/*.log
+	$(MAKE) synth
+	$(MAKE) -j $(SIGNOFF_PARALLEL) whole-runs
+	-$(MAKE) -k handoff
+	$(MAKE) signoff-verdict
 
 # hand-off views of every level for chip integration: GDS, DEF, netlist, constraints a mode,
 # abstract and Liberty a corner (partitions), and from the level's whole sign-off run its
@@ -216,11 +275,12 @@ $(1): $(BUILD)/$(1)/pnr/results/6_final.gds $(BUILD)/$(1)/tb/zsc_tb.sv
 signoff-$(1): $(1)
 	signoff run signoff/zsc_top_$(1).toml
 
-$(HANDOFF)/$(1): $(1)
+$(HANDOFF)/$(1): $(1) $(BUILD)/signoff/zsc_top-$(1)/report.json
 	rm -rf $$@ && mkdir -p $$@
-	cp $(addprefix $(BUILD)/$(1)/pnr/results/6_final.,gds v spef def) $$@/
+	cp $(addprefix $(BUILD)/$(1)/pnr/results/6_final.,gds v def) $$@/
 	cp constraints/zsc_top.func.sdc constraints/zsc_top.shift.sdc $$@/
-	cd $$@ && sha256sum * > SHA256SUMS
+	$$(call handoff_signoff_files,top_$(1),$(BUILD)/signoff/zsc_top-$(1),$$@)
+	cd $$@ && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 endef
 
 $(foreach revision,$(ECO_LEVELS),$(eval $(call eco_revision,$(revision))))
