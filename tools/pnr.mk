@@ -61,6 +61,7 @@ define pnr_level
 $(call pnr_results,$(1))/1_synth.sdc: $(call pnr_results,$(1))/1_synth.odb
 $(call pnr_results,$(1))/2_1_floorplan.sdc: $(call pnr_results,$(1))/2_1_floorplan.odb
 $(call pnr_results,$(1))/2_floorplan.sdc: $(call pnr_results,$(1))/2_1_floorplan.odb
+$(call pnr_results,$(1))/3_place.sdc: $(call pnr_results,$(1))/3_5_place_dp.odb
 
 $(call pnr_results,$(1))/1_2_yosys.v: FORCE
 	@mkdir -p $$(@D)
