@@ -4,7 +4,7 @@ eco_dir = $(abspath $(BUILD))/$(1)/pnr
 eco_results = $(call eco_dir,$(1))/results
 
 # the top's settings, with the revision's own folders
-eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) \
 	PROJECT_BUILD=$(abspath $(BUILD)) \

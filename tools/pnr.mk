@@ -30,7 +30,7 @@ pnr_results = $(call pnr_dir,$(1))/results
 pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl $(CURDIR)/flow/$(1)/fastroute.tcl $(CURDIR)/tools/pnr_$(1).mk $(CURDIR)/tools/pnr_$(1).tcl) \
 	$(if $(filter top,$(1)),,$(CURDIR)/flow/scripts/partition_wire_rc.tcl)
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	PROJECT_BUILD=$(PROJECT_BUILD) \
