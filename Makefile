@@ -113,9 +113,9 @@ WHOLE := $(BUILD)/signoff/whole
 # $(1) run, $(2) configuration
 define whole_run
 	@mkdir -p $(WHOLE)
-	@echo "whole sign-off run $(1) started $$$$(date -u +%H:%M)"
-	-signoff run $(2) -j $(SIGNOFF_CORES) --record > $(WHOLE)/$(1).log 2>&1; echo $$$$? > $(WHOLE)/$(1).status
-	@echo "whole sign-off run $(1) ended $$$$(date -u +%H:%M): $$$$(tail -n 1 $(WHOLE)/$(1).log)"
+	@echo "whole sign-off run $(1) started $$(date -u +%H:%M)"
+	-signoff run $(2) -j $(SIGNOFF_CORES) --record > $(WHOLE)/$(1).log 2>&1; echo $$? > $(WHOLE)/$(1).status
+	@echo "whole sign-off run $(1) ended $$(date -u +%H:%M): $$(tail -n 1 $(WHOLE)/$(1).log)"
 endef
 
 .PHONY: whole-bank whole-codec whole-top whole-eco1 whole-eco2 layout-eco1 layout-eco2 final-checks eco-checks \

@@ -431,18 +431,22 @@ chains. ECO 1's RTL change adds no flop. ECO 2's flags lengthen an existing
 chain, so the next stepping's test patterns must be made from its own chain
 list. In the base and ECO 1 revisions ``EVENT`` bits 7:4 read 0.
 
-Neither change has been applied to the routed base yet. ECO 1's RTL change
-exists as a patch, and the base banks pass the bench under its release
-term. ECO 2 has no patch yet. Neither revision has a sign-off configuration
-yet, so the frozen tables that are to hold their pins, outline and clock
-tree to the base's do not exist, and nothing above has been measured on
-either revision.
+Each change is an RTL patch in ``eco/`` and a scripted layout step on its
+parent's routed database (``flow/eco/eco.tcl``), judged by a sign-off
+configuration of its own (``signoff/zsc_top_eco1.toml``,
+``signoff/zsc_top_eco2.toml``) whose frozen table holds ports, pins, pin
+order, outline and clock tree to the parent's, with the partitions' views
+of the base. ``make eco1`` and ``make eco2`` build the two revisions, and
+``make signoff`` builds and judges all three. ECO 1 adds 31 gates and moves
+no cell; ECO 2 adds 34 gates, four flops and the repeaters that its long
+connections to the far banks need. The figures of each revision stand in
+its record (``runs/eco1.rst``, ``runs/eco2.rst``) and in the README.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every level to GDS, then copies each level's views
-into ``build/handoff/bank``, ``codec`` and ``top`` with a ``SHA256SUMS``
+into ``build/handoff/bank``, ``codec``, ``top``, ``eco1`` and ``eco2`` with a ``SHA256SUMS``
 file of their checksums.
 
 .. list-table::
@@ -460,7 +464,7 @@ file of their checksums.
    * - Netlist (``6_final.v``)
      - yes
      - yes
-   * - Parasitics (``6_final.spef``), the flow's one extraction
+   * - Parasitics, one a corner, from the sign-off run's extraction
      - yes
      - yes
    * - SDC, one a mode (``.func.sdc``, ``.shift.sdc``)
@@ -473,11 +477,16 @@ file of their checksums.
      - yes
      - no
 
-The top has no abstract or timing view of its own in the hand-off, and the
-hand-off holds neither ECO revision nor the timing and IR reports. The SDC
-files take the mean clock arrival from a procedure that the sign-off
-command installs, so they must be read where that command is installed. The parasitics are the
-flow's own extraction, and sign-off extracts again at each corner.
+The top has no abstract or timing view of its own in the hand-off. Beside
+the views above, each level's folder holds from its whole sign-off run the
+parasitics of each corner (``zsc_LEVEL_SS.spef``, ``_TT``, ``_FF``), the
+setup and hold reports of each mode and corner and the static IR drop
+reports, with a note that every figure resting on the SRAMs' abstract
+views is an estimate. ``build/handoff/eco1`` and ``eco2`` hold each
+revision's GDS, DEF, netlist, constraints and the same reports from its
+own whole run; the partitions' views are the base's. The SDC files take
+the mean clock arrival from a procedure that the sign-off command
+installs, so they must be read where that command is installed.
 
 Open items
 ----------
