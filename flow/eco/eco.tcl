@@ -25,6 +25,28 @@ set hub_west [expr { [[[$block findInst u_bank1] getBBox] xMax] / double($units)
 set hub_east [expr { [[[$block findInst u_codec] getBBox] xMin] / double($units) }]
 utl::info FLW 972 "scoreboard room $room_x0 $room_y0 $room_x1 $room_y1, hub $hub_west to $hub_east"
 
+# The setup slack of each existing driver whose net the patch gives new loads, as the parent
+# has it, decides below whether that driver gets a repeater of its own.
+set parent_slack [dict create]
+set patch [open $::env(ECO_PATCH)]
+while { [gets $patch line] >= 0 } {
+  set words [split $line " "]
+  if { [lindex $words 0] != "connect" && [lindex $words 0] != "move" } {
+    continue
+  }
+  set net [$block findNet [lindex $words 3]]
+  if { $net == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      dict set parent_slack $key [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    }
+  }
+}
+close $patch
+
 global_route -start_incremental
 
 # the patch, line by line; every net whose pins change is routed again
@@ -157,13 +179,19 @@ proc place_on_fill { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-# New cells go where the pins they connect are: a few passes move each new cell to the mean
-# of its drivers and loads, new ones included, while new registers, the scoreboard's flags,
-# stay in the scoreboard's room. A cell that ends in the hub is held to the room. The
-# scoreboard's entries of the outer banks sit by those banks, up to 400 um away, and new cells
-# of theirs stay with them. Partition pins are left out of the mean: they are registered, so
-# their long wires cost less than a detour of the logic, which took a flag's input 160 um east
-# of the room and back in one layout of ECO 2 and missed the 1 ns bound by 350 ps.
+# New cells go where the pins they connect are: a few passes move each new cell to the median,
+# in x and in y, of its drivers and loads, new ones included, while new registers, the
+# scoreboard's flags, stay in the scoreboard's room. A cell that ends in the hub is held to the
+# room. The scoreboard's entries of the outer banks sit by those banks, up to 400 um away, and new
+# cells of theirs stay with them. Partition pins are left out: they are registered, so their long
+# wires cost less than a detour of the logic, which took a flag's input 160 um east of the room
+# and back in one layout of ECO 2 and missed the 1 ns bound by 350 ps. The median, not the mean,
+# and a cell's loads weigh as much as all its inputs: with the mean, the last gate of ECO 2's
+# new read multiplexer stood 160 um east of the rest, drawn by one input 400 um away, and the
+# flags' read path crossed the register file three times and missed setup by 424 ps; with the
+# plain median, a gate whose inputs came half from the east end of the register file stood
+# there, 170 um from the rest of its tree, and the address decode's read path missed by 248
+# ps. A tree of gates that ends on one register now gathers by it.
 proc pin_location { iterm } {
   global new_cell_places
   set inst [$iterm getInst]
@@ -179,6 +207,16 @@ proc pin_location { iterm } {
   return [list $x $y]
 }
 
+proc median { values } {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set middle [expr { $count / 2 }]
+  if { $count % 2 } {
+    return [lindex $sorted $middle]
+  }
+  return [expr { ([lindex $sorted [expr { $middle - 1 }]] + [lindex $sorted $middle]) / 2.0 }]
+}
+
 set room_x [expr { ($room_x0 + $room_x1) / 2.0 * $units }]
 set room_y [expr { ($room_y0 + $room_y1) / 2.0 * $units }]
 set new_cell_places [dict create]
@@ -190,8 +228,10 @@ for { set pass 0 } { $pass < 10 } { incr pass } {
     if { [lsearch -exact $new_registers $inst] >= 0 } {
       continue
     }
-    set xs 0.0
-    set ys 0.0
+    set xs {}
+    set ys {}
+    set out_xs {}
+    set out_ys {}
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -210,18 +250,32 @@ for { set pass 0 } { $pass < 10 } { incr pass } {
       if { [llength $points] == 0 } {
         continue
       }
+      # a pin's place is the mean of its own net's far ends
       set px 0.0
       set py 0.0
       foreach point $points {
         set px [expr { $px + [lindex $point 0] }]
         set py [expr { $py + [lindex $point 1] }]
       }
-      set xs [expr { $xs + $px / [llength $points] }]
-      set ys [expr { $ys + $py / [llength $points] }]
+      if { [$iterm isOutputSignal] } {
+        lappend out_xs [expr { $px / [llength $points] }]
+        lappend out_ys [expr { $py / [llength $points] }]
+      } else {
+        lappend xs [expr { $px / [llength $points] }]
+        lappend ys [expr { $py / [llength $points] }]
+      }
       incr count
     }
+    # the loads weigh as much as all the inputs together
+    set weight [expr { max(1, [llength $xs]) }]
+    foreach x $out_xs y $out_ys {
+      for { set k 0 } { $k < $weight } { incr k } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
     if { $count > 0 } {
-      dict set new_cell_places [$inst getName] [list [expr { $xs / $count }] [expr { $ys / $count }]]
+      dict set new_cell_places [$inst getName] [list [median $xs] [median $ys]]
     }
   }
 }
@@ -343,9 +397,64 @@ if { [llength $new_registers] > 0 } {
 # across the clock crossing 170 ps beyond its 1 ns bound.
 set span [expr { 100 * $units }]
 
-# the new cells are small, so wires that they drive are cut at 70 um
+# the new cells are small, so wires that they drive themselves are cut at 70 um
 set new_span [expr { 70 * $units }]
 set repeaters 0
+
+proc touch_pins { inst } {
+  global touched
+  foreach pin [$inst getITerms] {
+    if { [$pin getNet] != "NULL" && [[$pin getNet] getSigType] == "SIGNAL" } {
+      dict set touched [[$pin getNet] getName] 1
+    }
+  }
+}
+
+proc distance { a b } {
+  lassign [pin_location $a] ax ay
+  lassign [pin_location $b] bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+# A new register whose loads reach more than 20 um, or a new gate with two or more loads that far,
+# drives them all through one repeater next to it. Without it a flag's SDFHx1 drove four wires to
+# the chains of repeaters that start 57 um out, and its output slew was 453 ps against the limit
+# of 320. A gate with one far load drives that load's chain itself: a repeater of its own cost
+# 49 ps on the address decode's path.
+set reach [expr { 20 * $units }]
+set driver_buffers {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set loads {}
+    set far 0
+    foreach other [$net getITerms] {
+      if { [$other getInst] == $inst || ![$other isInputSignal] } {
+        continue
+      }
+      lappend loads [sta::db_to_sta_pin $other]
+      if { [distance $iterm $other] > $reach } {
+        incr far
+      }
+    }
+    if { $far == 0 || ($far == 1 && [lsearch -exact $new_registers $inst] < 0) } {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads \
+      -location [list [expr { $x / $units }] [expr { $y / $units }]] -buffer_name ${eco}_driver -net_name ${eco}_driver_net]
+    set buffer [$block findInst [$buffer getName]]
+    place_on_fill $buffer [expr { int($x) }] [expr { int($y) }]
+    touch_pins $buffer
+    lappend driver_buffers $buffer
+    incr repeaters
+  }
+}
+set new_insts [concat $new_insts $driver_buffers]
+
 set connections {}
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -365,17 +474,36 @@ foreach inst $new_insts {
     }
   }
 }
-# A new load more than 20 um from an existing driver also gets a repeater next to that driver,
-# so that the driver's other paths see one more pin and no more wire: without it a new address
-# decode slowed the register file's read of other words by 6 ps past the base's worst path.
+
+# A new load more than 20 um from an existing driver whose paths have less than 80 ps of setup
+# slack in the parent also gets a repeater next to that driver, so that its other paths see one
+# more pin and no more wire: without it a new address decode slowed the register file's read of
+# other words by 6 ps past the base's worst path. A driver with more slack takes a new load up to
+# 50 um away itself: one gate and that wire cost it far less than 80 ps. Isolating every driver
+# took 184 repeaters in ECO 2, past its limit of 200 cells added; isolating only those under 80
+# ps left partition pins and small gates driving up to 86 um of new wire before the first
+# repeater of a chain, with slews up to 1,090 ps, so every connection longer than 50 um starts
+# with a repeater next to its driver. A new load within 30 um of a critical driver takes no
+# repeater either: the repeater costs about 60 ps, more than that much wire costs a small driver.
+set isolate_slack 80.0
+set isolate_near [expr { 30 * $units }]
+set isolate_reach [expr { 50 * $units }]
+set isolated 0
 foreach connection $connections {
   lassign $connection source load
   lassign [pin_location $source] source_x source_y
   lassign [pin_location $load] load_x load_y
   set distance [expr { abs($source_x - $load_x) + abs($source_y - $load_y) }]
-  set isolate [expr { [lsearch -exact $new_insts [$source getInst]] < 0 && $distance > 20 * $units }]
+  set source_inst [$source getInst]
+  set existing [expr { [lsearch -exact $new_insts $source_inst] < 0 }]
+  set key "[$source_inst getName]/[[$source getMTerm] getName]"
+  set critical [expr { ![dict exists $parent_slack $key] || [dict get $parent_slack $key] < $isolate_slack }]
+  set isolate [expr { $existing && (($critical && $distance > $isolate_near) || $distance > $isolate_reach) }]
   if { $isolate } {
     set count [expr { int(ceil($distance / double($span))) }]
+    incr isolated
+  } elseif { $existing || [lsearch -exact $driver_buffers $source_inst] >= 0 } {
+    set count [expr { int($distance / $span) }]
   } else {
     set count [expr { int($distance / $new_span) }]
   }
@@ -388,16 +516,12 @@ foreach connection $connections {
       -location [list [expr { $x / $units }] [expr { $y / $units }]] -buffer_name ${eco}_repeater -net_name ${eco}_repeater_net]
     set buffer [$block findInst [$buffer getName]]
     place_on_fill $buffer [expr { int($x) }] [expr { int($y) }]
-    foreach buffer_pin [$buffer getITerms] {
-      if { [$buffer_pin getNet] != "NULL" && [[$buffer_pin getNet] getSigType] == "SIGNAL" } {
-        dict set touched [[$buffer_pin getNet] getName] 1
-      }
-    }
+    touch_pins $buffer
     set target [$buffer findITerm A]
     incr repeaters
   }
 }
-utl::info FLW 984 "$repeaters repeaters on [llength $connections] connections of the new cells"
+utl::info FLW 984 "$repeaters repeaters: [llength $driver_buffers] beside new cells that drive far loads, the rest on [llength $connections] connections of the new cells, $isolated of them isolated from existing drivers"
 
 check_placement -verbose
 
