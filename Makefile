@@ -103,6 +103,7 @@ test:
 # partitions and then the top, and the project's own checks run on their final netlists.
 # Layouts run side by side; the command's whole runs come one at a time, each writing its
 # verdict to a status file, and the last step fails unless every one gave SIGNOFF PASS.
+# Called alone, a whole-LEVEL target runs that level's whole run without the ones before it.
 SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
 	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew \
 	check-drc-sram-pins check-drc-sram-pins-case
@@ -123,10 +124,10 @@ endef
 whole-bank: gds-bank views-bank
 	$(call whole_run,bank,signoff/zsc_bank.toml)
 
-whole-codec: gds-codec views-codec | whole-bank
+whole-codec: gds-codec views-codec $(if $(WHOLE_CHAIN),| whole-bank)
 	$(call whole_run,codec,signoff/zsc_codec.toml)
 
-whole-top: gds-top | whole-codec
+whole-top: gds-top $(if $(WHOLE_CHAIN),| whole-codec)
 	$(call whole_run,top,signoff/zsc_top.toml)
 
 # each revision is laid out once its parent's layout is there, beside the parent's run
@@ -136,13 +137,13 @@ layout-eco1: gds-top
 layout-eco2: layout-eco1
 	$(MAKE) eco2
 
-whole-eco1: layout-eco1 | whole-top
+whole-eco1: layout-eco1 $(if $(WHOLE_CHAIN),| whole-top)
 	$(call whole_run,eco1,signoff/zsc_top_eco1.toml)
 
-whole-eco2: layout-eco2 | whole-eco1
+whole-eco2: layout-eco2 $(if $(WHOLE_CHAIN),| whole-eco1)
 	$(call whole_run,eco2,signoff/zsc_top_eco2.toml)
 
-final-checks: whole-top
+final-checks: $(if $(WHOLE_CHAIN),whole-top)
 	-$(MAKE) -k CHECK_STAGE=final $(SIGNOFF_CHECKS); echo $$? > $(WHOLE)/final_checks.status
 
 eco-checks: layout-eco2
@@ -169,7 +170,7 @@ signoff-verdict:
 signoff:
 	rm -f $(WHOLE)/*.status $(WHOLE)/*.log
 	$(MAKE) synth
-	$(MAKE) -j $(SIGNOFF_PARALLEL) whole-runs
+	$(MAKE) -j $(SIGNOFF_PARALLEL) WHOLE_CHAIN=1 whole-runs
 	-$(MAKE) -k handoff
 	$(MAKE) signoff-verdict
 
