@@ -34,16 +34,16 @@ zsc_codec,wire_length_um,427391
 zsc_top,bench_bank_quads_per_cycle,1
 zsc_top,bench_hit_latency_cycles,8
 zsc_top,bench_shared_bank_quads_per_cycle,1
-zsc_top,cell_area_um2,5301.71
+zsc_top,cell_area_um2,5518.05
 zsc_top,core_area_um2,126150
 zsc_top,die_area_um2,127177
 zsc_top,excepted_endpoints,3542
 zsc_top,exceptions,28
-zsc_top,hold_slack_ns,0.004015
+zsc_top,hold_slack_ns,0.006331
 zsc_top,max_delays_ns,1
 zsc_top,period_ns,1
-zsc_top,power_mw,46.7155
-zsc_top,setup_slack_ns,0.009503
+zsc_top,power_mw,175.378
+zsc_top,setup_slack_ns,0.027797
 zsc_top,synth_cells,23029
 zsc_top,timed_endpoints,31162
-zsc_top,wire_length_um,1.08694e+06
+zsc_top,wire_length_um,1.07554e+06

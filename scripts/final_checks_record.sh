@@ -1,0 +1,40 @@
+#!/bin/sh
+# Writes the record of the project's own checks on the final netlists (runs/final_checks.txt)
+# from the reports that make signoff leaves in the build folder. Each section is a report as the
+# check wrote it; a missing report stops the record.
+# usage: scripts/final_checks_record.sh BUILD DESCRIPTION > runs/final_checks.txt
+set -eu
+build=$1
+description=$2
+need() { test -s "$1" || { echo "missing report $1" >&2; exit 1; }; }
+for f in checks/flat_timing.txt checks/clock_skew.txt checks/scan/bank.final.log checks/scan/codec.final.log \
+	checks/scan/top.final.log checks/channels.txt checks/drc_sram_pins.txt checks/drc_sram_pins_case.txt \
+	top/pnr/logs/check_floorplan.log top/pnr/outline_case.log; do
+	need "$build/$f"
+done
+echo "# Final checks: the project's own checks on the final netlists and parasitics of the whole sign-off runs, $description (written by scripts/final_checks_record.sh)"
+echo
+cat "$build/checks/flat_timing.txt"
+echo
+cat "$build/checks/clock_skew.txt"
+echo
+echo "Scan shift through every chain of the final netlists (make CHECK_STAGE=final scan-shift-bank scan-shift-codec scan-shift-top)"
+echo
+for level in bank codec top; do
+	grep -E '^(chain [0-9]+:|SCAN )' "$build/checks/scan/$level.final.log" | sed "s/^/$level: /"
+done
+echo
+cat "$build/checks/channels.txt"
+echo
+echo "DRC markers of the top's whole run at the partitions' SRAM pins (make check-drc-sram-pins), and its bad case, which must fail"
+echo
+grep -E '^(M4|DRC SRAM)' "$build/checks/drc_sram_pins.txt"
+grep -E '^(M4|DRC SRAM)' "$build/checks/drc_sram_pins_case.txt" | sed 's/^/case: /'
+echo
+echo "Floorplan check of the top (make check-floorplan-top), outline items"
+echo
+grep -E '^(PASS|FAIL) (aspect_ratio|die_area|spare_room|pipe_pins)' "$build/top/pnr/logs/check_floorplan.log"
+echo
+echo "Outline check on the outline proposed before the freeze (make check-outline-case), which must fail"
+echo
+grep -E '^(PASS|FAIL) (aspect_ratio|die_area)' "$build/top/pnr/outline_case.log"
