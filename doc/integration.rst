@@ -11,10 +11,12 @@ interface specification, and the derivations behind the figures are in the
 Floorplan document and in Upington-ZSC timing constraints.
 
 The block is not signed off (section Open items). Unless a section says
-otherwise, every figure below comes from the routed top of run C10 (record
-Top closure runs) and from the top's third whole sign-off run on it, in
-which setup, hold, slew and capacitance pass in both modes at the slow,
-typical and fast corners.
+otherwise, every figure below comes from the routed top of run C11 (record
+Top closure runs) and from the top's whole sign-off run on it in ``make
+signoff`` from a clean checkout of commit ``ea33823``, in which setup,
+hold, slew and capacitance pass in both modes at the slow, typical and fast
+corners. The clock arrivals at the port registers were read on run C10 and
+not read again on run C11 (section Clocks).
 
 Outline
 -------
@@ -196,6 +198,12 @@ whose arrival is given in parentheses.
      - 168.3 / 173.0 / 175.0
      - 86.5 / 92.9 / 94.6
 
+These rows are from run C10. On run C11 the sign-off run gives the mean
+arrival of the top's own registers as 474.7 ps (slow) and 275.0 ps (fast)
+on ``clk``, and 139.3 ps and 75.4 ps on ``hclk``; the port groups were not
+read again, and the port check of that run passed (every port register
+within 5% or 30 ps of the mean it takes).
+
 No register on a port path stands farther from its clock's mean than
 32.7 ps on ``clk`` (limit 50 ps) and 6.1 ps on ``hclk`` (limit 100 ps), at
 any corner. The L2 link's registers are inside the codec, which the top
@@ -302,7 +310,8 @@ In shift mode ``scan_en`` is 1 and both clock pins carry the 10 ns scan
 clock. ``scan_en`` must be 0 in functional operation, and a ``scan_out``
 bit has no defined value then. Every scan flop has an inverted output, so a
 bit reaching ``scan_out`` has been inverted once for each flop that it
-passed. The chain lengths are those of run C10.
+passed. The chain lengths are those of run C11, the same as run C10's;
+ECO 2 adds its four flags to the top's ``clk`` chain (5,904 flops).
 
 .. list-table::
    :header-rows: 1
@@ -381,21 +390,14 @@ above M7 is not part of these figures.
      - 33.1 mW
      - the codec's own whole run
    * - Top, every partition loaded
-     - 1.09% ``VDD``, 0.90% ``VSS`` (7.6 mV, at bank 3)
-     - about 176 mW in all (below)
-     - Floorplan, section Sizing the top's grid
-   * - Top, codec loaded, banks not
-     - 0.74% ``VDD``, 0.72% ``VSS`` (5.2 mV, in the hub)
-     - 46.7 mW
-     - the top's third whole run
+     - 1.02% (7.2 mV)
+     - 175.4 mW in all
+     - the top's whole run in ``make signoff``
 
 Power is taken at the typical corner on the bench's workload at 0.7 V,
-where 176 mW draws about 250 mA. The total adds the third whole run's
-46.7 mW (the codec's 33.1 mW and the top's own 13.6 mW) to four banks at
-their own run's 32.2 mW. That run counted no power of the banks' own,
-since no bank run had judged their present GDS, so its drop is low. Every
-figure here is an estimate, because it rests on the SRAMs' abstract power
-views.
+where 175 mW draws about 250 mA; the top's run loads each partition with
+the power of its own run. Every figure here is an estimate, because it
+rests on the SRAMs' abstract power views.
 
 Revisions
 ---------
@@ -491,30 +493,31 @@ installs, so they must be read where that command is installed.
 Open items
 ----------
 
-The top's third whole sign-off run, on the layout of run C10, ended SIGNOFF
-FAIL with 27 checks passed. These are known not to be met, or not yet
-shown:
+The top's whole run in ``make signoff`` ended SIGNOFF OPEN with 28 checks
+passed. These are known not to be met, or not yet shown:
 
-- Levels. The bank's GDS in the build differs from the one that the
-  bank's own whole run judged (that run passed), so the check finds no run
-  of the bank for it. The bank must be signed off again on its present GDS,
-  and the top's power and IR checks run again with the banks loaded.
-- DRC. The check reports 1,501 M4.W.3 markers and 12 M4.S.2 markers. The
-  M4.W.3 markers lie on the partitions' own M4 via pads over their SRAMs'
-  M4 supply pins. The SRAMs have no GDS, and at the top the command draws
-  no pins for SRAMs inside a hardened partition, while each partition's own
-  run passes. This stands on the pending list as a fault of the command.
-  The 12 M4.S.2 markers, inside bank 2 near (632.3, 42.6 um), are not yet
-  explained.
-- Neither ECO has been made or signed off (section Revisions).
+- DRC. The command reports 1,635 M4.W.3 markers and 12 M4.S.2 markers,
+  all on the partitions' own M4 via pads and wire ends at the M4 pins of
+  their SRAMs (``make check-drc-sram-pins``: 1,826 and 14 distinct
+  markers of the window reports, none elsewhere). The SRAMs have no GDS,
+  and at the top the command draws no pins for SRAMs inside a hardened
+  partition, while each partition's own run passes. This stands on the
+  pending list as a fault of the command.
+- Clock latency across the levels. The codec's registers see ``clk`` 37.8
+  ps before the top's own at the slow corner, against 30 ps, because the
+  top's tree balances each partition's pin to its timing view's latest
+  register; the fast corner passes.
+- ECO 2 misses setup at the slow corner on the read of ``EVENT`` bit 4
+  (section Revisions and the record of ECO 2).
 - The top's IR analysis loads each partition's whole current at one node
   in its middle, so the top's drop figure follows that lumping.
-- Hold repair adds 2,618 buffers after the clock tree, most at the quad
-  inputs, and 3,458 more in the ECO stage (run C10), because the input
+- Hold repair adds 2,824 buffers after the clock tree, most at the quad
+  inputs, and 1,633 more in the ECO stage (run C11), because the input
   budgets' 0 ps minimum meets registers clocked up to 32 ps after the
   mean.
 - A bank's fills and writebacks of one plane take turns, so miss
   throughput is low, and the codec's depth and stencil tile-state lines
   share cache lines and evict each other.
-- ``make signoff`` has not been run as one command from a clean checkout.
-  ``make handoff`` has not been run on the layout of run C10.
+- ``make signoff`` has been run once from a clean checkout, with the ECO
+  revisions laid out again at a later commit of the ECO layout step
+  during the run; no release has been made.
