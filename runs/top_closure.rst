@@ -192,5 +192,11 @@ dense M6 straps only below (record Top power grid). Global routing
 overflows on 144 edges instead of 216, the ECO stage meets -184 ps
 instead of -209 ps before its first round and adds 1,633 hold buffers
 instead of 3,458, and sign-off reads +27.8 ps of setup and +6.3 ps of hold. The
-top's third whole sign-off run is on the layout of C10, its fourth on
-C11.
+top's third whole sign-off run is on the layout of C10. Its fourth, on
+C11, was cut off in drc by a stop of the machine, and ``make signoff`` from
+a clean checkout of commit ``ea33823`` then rebuilt C11 from an empty build
+folder with the same figures (flow +16.7 ps setup on its own extraction;
+sign-off +27.8 ps setup, +6.3 ps hold). That whole run ended SIGNOFF OPEN:
+28 checks passed, and drc stayed open on the markers at the partitions'
+SRAM pins that the pending list holds as a fault of the command
+(excerpt in ``runs/signoff/zsc_top.txt``).
