@@ -43,11 +43,18 @@ equal with an SMT solver before the patch is accepted.
 Layout
 ------
 
-``flow/eco/eco.tcl`` places each new cell on fill next to the cells it
-connects, so no other cell moves: 12 of the 31 in the scoreboard's room,
-the rest beside the scoreboard entries that the base placement put near
-banks 0, 2 and 3. No repeater was needed on the 92 connections of the new
-cells. Detailed routing took seconds.
+``flow/eco/eco.tcl`` places each new cell on fill, so no other cell moves,
+at the median of the pins it connects, its loads weighing as much as all
+its inputs (record ECO 2, which needed that rule): 12 of the 31 in the
+scoreboard's room, the rest beside the scoreboard entries that the base
+placement put near banks 0, 2 and 3. No repeater was needed on the 92
+connections of the new cells. Detailed routing took seconds.
+
+The first layout of this revision placed each new cell at the mean of its
+pins; the figures in the first table below are from it. The layout step
+then changed for ECO 2, and ECO 1 was laid out again with it; its whole
+run is on the second layout, with the same gates, connections and
+repeaters, a few of the new cells on other fill.
 
 Sign-off
 --------
