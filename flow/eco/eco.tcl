@@ -489,6 +489,7 @@ set isolate_slack 80.0
 set isolate_near [expr { 30 * $units }]
 set isolate_reach [expr { 50 * $units }]
 set isolated 0
+set line_repeaters {}
 foreach connection $connections {
   lassign $connection source load
   lassign [pin_location $source] source_x source_y
@@ -517,6 +518,7 @@ foreach connection $connections {
     set buffer [$block findInst [$buffer getName]]
     place_on_fill $buffer [expr { int($x) }] [expr { int($y) }]
     touch_pins $buffer
+    lappend line_repeaters $buffer
     set target [$buffer findITerm A]
     incr repeaters
   }
@@ -540,8 +542,67 @@ filler_placement -prefix ${eco}_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# timing of the revision on its routed wires
+# timing of the revision on its routed wires, at both corners: read back from the extraction's
+# SPEF, since the extraction alone gave the ECO 1 revision a worst setup slack of +83 ps, where
+# the same wires read back for both corners give +17 ps, and ECO 2 -98 ps
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+read_spef $::env(RESULTS_DIR)/6_1_eco.spef
+
+# Setup repair restricted to the new cells. The layout step places cells by their pins, not by
+# their paths' slack: in ECO 2 the read of EVENT bit 4 from the address decode ran through about
+# 170 um of new gates and repeaters and missed setup by 98 ps here (80.6 ps in sign-off). Each
+# new cell on a path that misses setup takes the SLVT flavour of its master, which has the same
+# footprint and pins, so no cell moves and no wire changes; existing cells are left as they are,
+# and the rounds stop once no failing path holds a new cell that is not SLVT yet. In ECO 2 one
+# round set 7 cells to SLVT, and sign-off's setup slack went from -80.6 to +12.7 ps.
+set eco_cells [dict create]
+foreach inst [concat $new_insts $line_repeaters] {
+  dict set eco_cells [$inst getName] 1
+}
+proc slvt_master { master } {
+  global db
+  if { ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt] } {
+    return NULL
+  }
+  return [$db findMaster ${base}_ASAP7_75t_SL]
+}
+set swapped {}
+for { set round 0 } { $round < 8 } { incr round } {
+  # the cells of a round are found first and swapped after, since a swap renews the timer's pins
+  set round_cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [$path_end pin]]
+    set slack [format %.1f [expr { [$path_end slack] * 1e12 }]]
+    foreach pin [[$path_end path] pins] {
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set name [$inst getName]
+      if { ![dict exists $eco_cells $name] || [dict exists $round_cells $name] } {
+        continue
+      }
+      if { [slvt_master [$inst getMaster]] != "NULL" } {
+        dict set round_cells $name "on a path into $endpoint at $slack ps"
+      }
+    }
+  }
+  if { [dict size $round_cells] == 0 } {
+    break
+  }
+  dict for {name reason} $round_cells {
+    set inst [$block findInst $name]
+    set faster [slvt_master [$inst getMaster]]
+    utl::info FLW 985 "round $round: $name [[$inst getMaster] getName] to [$faster getName], $reason"
+    $inst swapMaster $faster
+    lappend swapped $name
+  }
+}
+utl::info FLW 986 "[llength $swapped] new cells set to SLVT on paths that miss setup"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
