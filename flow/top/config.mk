@@ -93,6 +93,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # of its own to take off the clock.
 export PRE_CTS_TCL =
 
+# The codec's clock pin moves to the tree's clock net whose arrival is about
+# 22 ps later at the slow corner, so that its mean register stands within
+# the clock skew check's 30 ps of the top's (flow/top/post_cts.tcl).
+export POST_CTS_TCL = $(FLOW_DIR)/top/post_cts.tcl
+export PARTITION_CLOCK_DELAY = u_codec/clk 22
+export PARTITION_CLOCK_REACH = 80
+
 
 # Three ECO rounds at the top, then a pass on slew and load limits alone:
 # the third round, chasing the last picoseconds of the setup margin, added
