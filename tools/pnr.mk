@@ -89,7 +89,7 @@ $(eval $(call pnr_stage,$(1),3_6_place_repair_timing,$(call pnr_results,$(1))/3_
 
 # clock tree with timing repair after it, global and detailed routing with
 # antenna repair and filler cells
-$(eval $(call pnr_stage,$(1),4_1_cts,$(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.sdc,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/sram_clocks_off.tcl $(CURDIR)/flow/scripts/post_cts.tcl,do-4_cts))
+$(eval $(call pnr_stage,$(1),4_1_cts,$(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.sdc,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/sram_clocks_off.tcl $(CURDIR)/flow/scripts/post_cts.tcl $(wildcard $(CURDIR)/flow/$(1)/post_cts.tcl),do-4_cts))
 $(eval $(call pnr_stage,$(1),5_1_grt,$(call pnr_results,$(1))/4_1_cts.odb,$(CURDIR)/flow/route.mk))
 $(eval $(call pnr_stage,$(1),5_2_route,$(call pnr_results,$(1))/5_1_grt.odb,$(CURDIR)/flow/route.mk,do-5_3_fillcell do-5_route do-5_route.sdc))
 
