@@ -54,7 +54,11 @@ and each new gate with two or more far loads, chains at most 100 um apart
 parent slack is under 80 ps and the new load more than 30 um away, or the
 new wire is longer than 50 um.
 
-Six layouts of the revision on the base top of run C11 were judged, each
+A last round then sets each new cell on a path that misses setup to the
+SLVT flavour of its master, which has the same footprint and pins, so no
+cell moves and no wire changes (setup repair restricted to the new cells).
+
+Seven layouts of the revision on the base top of run C11 were judged, each
 change put in because of what the row before it showed. Figures are the
 flow's own timing on its extraction of the routed revision at the slow
 corner, read by a script that reports the paths into ``u_regfile.rdata_q``
@@ -100,9 +104,19 @@ and the slew limit, except where a sign-off run is named.
      - -114.2: the x2 gates load the decode more than they gain; taken
        back
      - not read
-   * - 6 (final): no isolating repeater within 30 um of a critical driver
+   * - 6: no isolating repeater within 30 um of a critical driver
      - 136 (174)
-     - -98.2 (``rdata_q[4]``), -6.3 (``rdata_q[17]``)
+     - -98.2 (``rdata_q[4]``), -6.3 (``rdata_q[17]``); whole sign-off run
+       of the revision: -80.6 at ``rdata_q[4]``, the one failing endpoint
+     - none
+   * - 7 (final): layout 6, then the new cells on failing paths set to
+       SLVT
+     - 136 (174)
+     - one round set 7 cells to SLVT (the ``AND2``, ``OA332`` and
+       ``NAND2`` of the path and four of its repeaters); the path into
+       ``rdata_q[4]`` then passes and the worst is ``rdata_q[17]``, a base
+       path, at -6.4; sign-off ``--only frozen,goals,slack,electrical``:
+       setup +12.7 ps, hold +6.3 ps, frozen and electrical pass
      - none
 
 On the final layout the read of ``EVENT`` bit 4 from the address decode
@@ -113,8 +127,19 @@ and the new ``OA332`` and ``AND2`` into the base's remaining multiplexer of
 bit 4 at about (269, 155 um): about 170 um of the register file, with
 about 300 ps in the new cells against about 200 ps that the removed ones
 took. The layout step places cells by their pins, not by their paths'
-slack, and has no timing repair restricted to the new cells; that is what
-the miss needs.
+slack; layout 7 adds the timing repair restricted to the new cells that
+this miss needed, as a Vt swap that leaves every cell and wire where it
+is.
+
+Until layout 7 the step timed the routed revision on the extraction as
+it was loaded, without reading its SPEF back for each corner: ECO 1 read +83 ps of setup slack
+there and +17 ps once the extraction's SPEF was read back for both
+corners, ECO 2 -98 ps. The step now reads the SPEF back before it judges
+the new cells. The parent's slack that decides which existing drivers get
+an isolating repeater is still read from the extraction alone, at the start
+of the step; its threshold of 80 ps was set on those figures, and reading
+it for both corners would change which drivers are isolated. That is left
+as it is, and listed here.
 
 Sign-off
 --------
