@@ -11,11 +11,12 @@ interface specification, and the derivations behind the figures are in the
 Floorplan document and in Upington-ZSC timing constraints.
 
 The block is not signed off (section Open items). Unless a section says
-otherwise, every figure below comes from the routed top of run C11 (record
-Top closure runs) and from the top's whole sign-off run on it in ``make
-signoff`` from a clean checkout of commit ``ea33823``, in which setup,
-hold, slew and capacitance pass in both modes at the slow, typical and fast
-corners. The clock arrivals at the port registers were read on run C10 and
+otherwise, every figure below comes from the routed top of layout S2 (run
+C11 of the record Top closure runs with the codec's clock pin moved to a
+later net of the tree, record Clock skew across the levels) and from the
+top's whole sign-off run on it in ``make signoff`` from a clean checkout
+of commit ``1739b10``, in which setup, hold, slew and capacitance pass in
+both modes at the slow, typical and fast corners. The clock arrivals at the port registers were read on run C10 and
 not read again on run C11 (section Clocks).
 
 Outline
@@ -164,6 +165,11 @@ synchronizers. The block expects no phase relation between ``clk`` and
 The top's tree reaches each partition's clock pin early by the partition's
 own insertion delay, so the partitions' registers and the top's are one
 balanced clock, and the chip sees one insertion delay from each clock pin.
+The tree takes that delay to the latest register of the partition's timing
+view; the codec's registers spread the widest (45.6 ps), so after the tree
+its pin moves to a net of the tree about 20 ps later, and each partition's
+mean register then stands within 30 ps of the top's mean at both corners
+(slow corner: codec 14.8 ps before, banks 10.6 to 28.8 ps before).
 The table gives the clock arrival from the pin at the registers that face
 the ports, in the top's third whole sign-off run (routed, extracted, 5%
 OCV). The partitions' registers are balanced to the mean of the top's own.
@@ -494,7 +500,8 @@ Open items
 ----------
 
 The top's whole run in ``make signoff`` ended SIGNOFF OPEN with 28 checks
-passed. These are known not to be met, or not yet shown:
+passed, and each revision's with 29. These are known not to be met, or not
+yet shown:
 
 - DRC. The command reports 1,635 M4.W.3 markers and 12 M4.S.2 markers,
   all on the partitions' own M4 via pads and wire ends at the M4 pins of
@@ -503,21 +510,16 @@ passed. These are known not to be met, or not yet shown:
   and at the top the command draws no pins for SRAMs inside a hardened
   partition, while each partition's own run passes. This stands on the
   pending list as a fault of the command.
-- Clock latency across the levels. The codec's registers see ``clk`` 37.8
-  ps before the top's own at the slow corner, against 30 ps, because the
-  top's tree balances each partition's pin to its timing view's latest
-  register; the fast corner passes.
-- ECO 2 misses setup at the slow corner on the read of ``EVENT`` bit 4
-  (section Revisions and the record of ECO 2).
 - The top's IR analysis loads each partition's whole current at one node
   in its middle, so the top's drop figure follows that lumping.
-- Hold repair adds 2,824 buffers after the clock tree, most at the quad
-  inputs, and 1,633 more in the ECO stage (run C11), because the input
-  budgets' 0 ps minimum meets registers clocked up to 32 ps after the
-  mean.
+- Hold repair adds 3,391 buffers after the clock tree, and 614 more in
+  the ECO stage (layout S2), because the input
+  budgets' 0 ps minimum meets registers clocked after the mean.
+- Bank 2's mean register stands 28.8 ps before the top's at the slow
+  corner, within 1.2 ps of the clock skew check's allowance of 30 ps.
 - A bank's fills and writebacks of one plane take turns, so miss
   throughput is low, and the codec's depth and stencil tile-state lines
   share cache lines and evict each other.
-- ``make signoff`` has been run once from a clean checkout, with the ECO
-  revisions laid out again at a later commit of the ECO layout step
-  during the run; no release has been made.
+- No release has been made: the sign-off command's release runs
+  (``--release``) have not been run, and its release bars fail any open
+  item, which the DRC rows above are.

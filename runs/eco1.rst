@@ -59,7 +59,17 @@ repeaters, a few of the new cells on other fill.
 Sign-off
 --------
 
-Run on the revision (excerpt in ``runs/signoff/zsc_top_eco1.txt``)::
+The revision's whole run in ``make signoff`` from a clean checkout of
+commit ``1739b10``, on layout S2 of the base (record Clock skew across the
+levels), is given in ``runs/signoff/zsc_top_eco1.txt``: SIGNOFF OPEN with
+29 checks passed, mutants, gatesim and lvs among them, and drc open on the
+base's tool row (the partitions' SRAM pins; ``make
+check-drc-sram-pins-eco1`` passes); setup +23.7 ps, hold +10.4 ps, 31
+cells added and 0 moved. The whole run at commit ``ce71087`` on run C11's
+base gave the same verdict (setup +27.8 ps, hold +6.3 ps); it replaces the
+earlier whole run that judged a stale GDS.
+
+The first run on the revision, before any whole run::
 
     signoff run signoff/zsc_top_eco1.toml -j 4 --only lock,design,bench,coverage,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,goals,levels,power,ir --out build/signoff/eco1.part
 
