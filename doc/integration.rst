@@ -503,9 +503,9 @@ The top's whole run in ``make signoff`` ended SIGNOFF OPEN with 28 checks
 passed, and each revision's with 29. These are known not to be met, or not
 yet shown:
 
-- DRC. The command reports 1,635 M4.W.3 markers and 12 M4.S.2 markers,
+- DRC. The command reports 1,683 M4.W.3 markers and 12 M4.S.2 markers,
   all on the partitions' own M4 via pads and wire ends at the M4 pins of
-  their SRAMs (``make check-drc-sram-pins``: 1,826 and 14 distinct
+  their SRAMs (``make check-drc-sram-pins``: 1,870 and 14 distinct
   markers of the window reports, none elsewhere). The SRAMs have no GDS,
   and at the top the command draws no pins for SRAMs inside a hardened
   partition, while each partition's own run passes. This stands on the
