@@ -24,6 +24,7 @@ export MACRO_ROWS_HALO_X = 6.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_sram_vias.tcl
 export MAX_ROUTING_LAYER = M5
 
 # placement
