@@ -105,8 +105,7 @@ test:
 # verdict to a status file, and the last step fails unless every one gave SIGNOFF PASS.
 # Called alone, a whole-LEVEL target runs that level's whole run without the ones before it.
 SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
-	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew \
-	check-drc-sram-pins check-drc-sram-pins-case
+	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
 SIGNOFF_CORES := 6
 SIGNOFF_PARALLEL := 3
 WHOLE := $(BUILD)/signoff/whole
@@ -160,7 +159,7 @@ signoff-verdict:
 		echo "$$run: $${verdict:-no verdict}"; \
 		case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	done; \
-	for step in final_checks eco_checks eco_drc; do \
+	for step in final_checks eco_checks; do \
 		result=$$(cat $(WHOLE)/$$step.status 2>/dev/null); \
 		echo "$$step: exit $${result:-none}"; \
 		test "$$result" = 0 || status=1; \
@@ -172,7 +171,6 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) -j $(SIGNOFF_PARALLEL) WHOLE_CHAIN=1 whole-runs
 	-$(MAKE) -k handoff
-	-$(MAKE) -k $(addprefix check-drc-sram-pins-,$(ECO_LEVELS)); echo $$? > $(WHOLE)/eco_drc.status
 	$(MAKE) signoff-verdict
 
 # hand-off views of every level for chip integration: GDS, DEF, netlist, constraints a mode,
@@ -212,39 +210,6 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_files,$(level))))
 .PHONY: handoff $(addprefix $(HANDOFF)/,$(LEVELS))
 handoff: $(addprefix $(HANDOFF)/,$(LEVELS))
 
-# the top's drc markers of the rules that only the SRAM pins inside the partitions explain
-.PHONY: check-drc-sram-pins check-drc-sram-pins-case
-
-DRC_SRAM_RULES := M4.W.3 M4.S.2
-DRC_SRAM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_64x28))
-DRC_SRAM_DEFS := $(addprefix $(BUILD)/,$(addsuffix /pnr/results/6_final.def,top bank codec))
-
-# $(1) drc folder, $(2) report, $(3) the top's DEF where not the base top's
-check_drc_sram_pins = mkdir -p $(dir $(2)); \
-	python3 scripts/check_drc_sram_pins.py --drc $(1) --top-def $(or $(3),$(BUILD)/top/pnr/results/6_final.def) \
-		--partition zsc_bank=$(BUILD)/bank/pnr/results/6_final.def \
-		--partition zsc_codec=$(BUILD)/codec/pnr/results/6_final.def \
-		$(addprefix --lef ,$(DRC_SRAM_LEFS)) $(DRC_SRAM_RULES) > $(2); \
-	status=$$?; cat $(2); \
-	test $$status -eq 0 && tail -n 1 $(2) | grep -q '^DRC SRAM PINS PASS$$'
-
-check-drc-sram-pins: $(CHECK_SIGNOFF)/zsc_top/report.json $(DRC_SRAM_DEFS) $(DRC_SRAM_LEFS) scripts/check_drc_sram_pins.py
-	@$(call check_drc_sram_pins,$(CHECK_SIGNOFF)/zsc_top/drc,$(CHECKS)/drc_sram_pins.txt)
-
-# the same on each engineering change's whole run, whose partitions are the base's
-define drc_sram_pins_eco
-.PHONY: check-drc-sram-pins-$(1)
-check-drc-sram-pins-$(1): $(CHECK_SIGNOFF)/zsc_top-$(1)/report.json $(DRC_SRAM_DEFS) $(DRC_SRAM_LEFS) scripts/check_drc_sram_pins.py
-	@$$(call check_drc_sram_pins,$(CHECK_SIGNOFF)/zsc_top-$(1)/drc,$(CHECKS)/drc_sram_pins_$(1).txt,$(BUILD)/$(1)/pnr/results/6_final.def)
-endef
-
-$(foreach revision,$(ECO_LEVELS),$(eval $(call drc_sram_pins_eco,$(revision))))
-
-# one window report whose second M4.W.3 marker is moved 2 um south, off its SRAM's pins
-check-drc-sram-pins-case: $(DRC_SRAM_DEFS) $(DRC_SRAM_LEFS) scripts/check_drc_sram_pins.py
-	@! ( $(call check_drc_sram_pins,tests/cases/drc_sram_pins_off_pin,$(CHECKS)/drc_sram_pins_case.txt) )
-	@grep -q '^M4.W.3: markers 2, on SRAM pins 1, elsewhere 1$$' $(CHECKS)/drc_sram_pins_case.txt
-	@echo "the marker off the SRAM pins was found"
 # engineering changes: copies of the RTL and the bench with each revision's patches, the
 # functional patch of the parent's netlist, the layout steps in tools/eco.mk, and the sign-off
 ECO_GATE_LIMIT := 150

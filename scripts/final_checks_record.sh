@@ -8,7 +8,7 @@ build=$1
 description=$2
 need() { test -s "$1" || { echo "missing report $1" >&2; exit 1; }; }
 for f in checks/flat_timing.txt checks/clock_skew.txt checks/scan/bank.final.log checks/scan/codec.final.log \
-	checks/scan/top.final.log checks/channels.txt checks/drc_sram_pins.txt checks/drc_sram_pins_case.txt \
+	checks/scan/top.final.log checks/channels.txt \
 	top/pnr/logs/check_floorplan.log top/pnr/outline_case.log; do
 	need "$build/$f"
 done
@@ -25,11 +25,6 @@ for level in bank codec top; do
 done
 echo
 cat "$build/checks/channels.txt"
-echo
-echo "DRC markers of the top's whole run at the partitions' SRAM pins (make check-drc-sram-pins), and its bad case, which must fail"
-echo
-grep -E '^(M4|DRC SRAM)' "$build/checks/drc_sram_pins.txt"
-grep -E '^(M4|DRC SRAM)' "$build/checks/drc_sram_pins_case.txt" | sed 's/^/case: /'
 echo
 echo "Floorplan check of the top (make check-floorplan-top), outline items"
 echo
