@@ -107,6 +107,9 @@ test:
 SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
 	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
 SIGNOFF_CORES := 6
+# SIGNOFF_RELEASE=1 makes each whole run a release run: the command's release bars apply, an
+# open item fails, and the figures are compared with runs/signoff.csv instead of written to it
+SIGNOFF_RELEASE :=
 SIGNOFF_PARALLEL := 3
 WHOLE := $(BUILD)/signoff/whole
 
@@ -114,7 +117,7 @@ WHOLE := $(BUILD)/signoff/whole
 define whole_run
 	@mkdir -p $(WHOLE)
 	@echo "whole sign-off run $(1) started $$(date -u +%H:%M)"
-	-signoff run $(2) -j $(SIGNOFF_CORES) --record > $(WHOLE)/$(1).log 2>&1; echo $$? > $(WHOLE)/$(1).status
+	-signoff run $(2) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RELEASE),--release,--record) > $(WHOLE)/$(1).log 2>&1; echo $$? > $(WHOLE)/$(1).status
 	@echo "whole sign-off run $(1) ended $$(date -u +%H:%M): $$(tail -n 1 $(WHOLE)/$(1).log)"
 endef
 
