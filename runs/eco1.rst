@@ -59,14 +59,16 @@ repeaters, a few of the new cells on other fill.
 Sign-off
 --------
 
-The revision's whole run in ``make signoff`` from a clean checkout of
-commit ``1739b10``, on layout S2 of the base (record Clock skew across the
-levels), is given in ``runs/signoff/zsc_top_eco1.txt``: SIGNOFF OPEN with
-29 checks passed, mutants, gatesim and lvs among them, and drc open on the
-base's tool row (the partitions' SRAM pins; ``make
-check-drc-sram-pins-eco1`` passes); setup +23.7 ps, hold +10.4 ps, 31
-cells added and 0 moved. The whole run at commit ``ce71087`` on run C11's
-base gave the same verdict (setup +27.8 ps, hold +6.3 ps); it replaces the
+The revision's release run in ``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout of commit ``8becec0``, on layout S2 of the base with the
+partitions' new SRAM vias (record Top DRC markers and LVS short), is given
+in ``runs/signoff/zsc_top_eco1.txt``: SIGNOFF PASS with 31 checks passed,
+drc, mutants, gatesim, lvs and record among them; setup +23.7 ps, hold
++10.4 ps, 31 cells added and 0 moved. The whole run at ``1739b10`` before
+it, on the same layout of the top, gave SIGNOFF OPEN with 29 checks passed
+and drc open on the base's tool row (the M4 pads at the partitions' SRAM
+pins), with the same setup, hold and cell figures. The whole run at
+commit ``ce71087`` on run C11's base gave that verdict too (setup +27.8 ps, hold +6.3 ps); it replaces the
 earlier whole run that judged a stale GDS.
 
 The first run on the revision, before any whole run::

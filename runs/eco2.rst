@@ -144,12 +144,15 @@ as it is, and listed here.
 Sign-off
 --------
 
-The revision's whole run in ``make signoff`` from a clean checkout of
-commit ``1739b10``, on ECO 1 laid out on layout S2 of the base (record
-Clock skew across the levels), is given in ``runs/signoff/zsc_top_eco2.txt``:
-SIGNOFF OPEN with 29 checks passed and drc open on the base's tool row
-(the partitions' SRAM pins; ``make check-drc-sram-pins-eco2`` passes);
-setup +24.6 ps, hold +10.5 ps, 173 cells added and 0 moved (38 of the
-patch and 135 repeaters; 7 new cells set to SLVT). The run before it, at
-commit ``ce71087`` on run C11's base, gave the same verdict with setup
-+12.7 ps and 174 cells added.
+The revision's release run in ``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout of commit ``8becec0``, on ECO 1 laid out on layout S2 of the
+base with the partitions' new SRAM vias (record Top DRC markers and LVS
+short), is given in ``runs/signoff/zsc_top_eco2.txt``: SIGNOFF PASS with
+31 checks passed, drc and record among them; setup +24.6 ps, hold
++10.5 ps, 173 cells added and 0 moved (38 of the patch and 135 repeaters;
+7 new cells set to SLVT). The whole run at ``1739b10`` before it, on the
+same layouts, gave SIGNOFF OPEN with 29 checks passed and drc open on the
+base's tool row (the M4 pads at the partitions' SRAM pins), with the same
+setup, hold and cell figures. The run before that, at commit ``ce71087``
+on run C11's base, gave the same verdict with setup +12.7 ps and 174 cells
+added.

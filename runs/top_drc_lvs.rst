@@ -120,10 +120,10 @@ same 96 nm height. The SRAM views have no layout, so in the GDS the pads
 stand alone. A partition's own run takes its SRAMs as their LEF pins (its
 report notes "black boxes with no layout, taken as their LEF pins") and
 passes. The top's run notes no black box, since the SRAMs lie inside the
-partitions, and counts the pads. This is left open as a limit of the
-sign-off command. A way out that was not tried is a partition grid whose
-drops onto the SRAM pins have M4 pads 24 nm high, which needs both
-partitions built and signed off again.
+partitions, and counts the pads. This was left open as a limit of the
+sign-off command until the fix of the last section: a partition grid whose
+drops onto the SRAM pins have M4 pads 24 nm high, with both partitions
+built and signed off again.
 
 V6.S.1-2-3 at (155.25, 143.76 um). Two VIA67 cuts of net ``net8906`` stand
 32 nm apart, where an M6 jog joins two neighbouring M7 tracks over bank 1.
@@ -141,3 +141,71 @@ The deck ran on 270 of the 1,350 windows in each run, so four fifths of
 the die are unchecked by it. The fix has not yet been rebuilt at six
 threads. The pending row of the top's lvs has to go, since nothing fails
 under it, and the reason in the top's drc row no longer holds.
+
+The markers on the SRAM pins: closed by the partitions' SRAM vias
+------------------------------------------------------------------
+
+Report lines of the top's whole run in ``make signoff`` at ``1739b10``
+(layout S2, the deck on 272 of 1,360 windows):
+
+.. code-block:: text
+
+   rule/M4.S.2: 12 of 'Min. horizontal spacing between M4 : 40nm' at (632.34, 42.60) in zsc_top, ...
+   rule/M4.W.3: 1683 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (326.37, 99.30) in zsc_top, ...
+
+Diagnosis. The command draws a black box's LEF pins for the instances that
+the judged DEF places. At the top these are the partitions, so the SRAMs
+inside them get no pins, and the M4 pads of the partitions' vias onto the
+SRAMs' supply pins stand alone. The grid generator made each of those vias
+as wide as the M5 strap and as high as the pin: 96 nm, four times M4's
+24 nm width, which the deck's M4.W.3 bars (only odd multiples are legal
+M4 heights). Inside a partition's own run the pad merges with the drawn pin
+and the pin's markers are the abstract's own, so the partitions passed.
+
+Fix. ``flow/scripts/pdn_sram_vias.tcl`` runs after the partitions' grid
+is generated. It replaces every grid via whose centre lies over an SRAM
+and whose bottom layer is M4 by two single-cut ``VIA45`` at the same x,
+one 12 nm above the pin's lower edge and one 12 nm below its upper edge.
+Each M4 pad is then 24 nm high with its edges on M4's 24 nm grid, and the
+two pads are 48 nm apart, so each is legal on its own; the cut count a
+crossing stays two. The script stops on a via whose M4 shape is not 96 nm
+high, on a pin edge off the grid, and when it finds no via to replace. The
+bank replaced 1,925 vias by 3,850 cuts, the codec 2,244 by 4,488.
+
+Runs on the new partitions (bank and codec at six threads, the top at
+eight, at commit ``09f422c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Markers in rules that the command judges
+     - Markers in rules that stock blocks break (not judged)
+   * - the flow's KLayout deck on a flat clip of the bank's GDS over one
+       SRAM (1 to 17 um by 42 to 60 um), without the SRAM's pins, as the
+       top sees it
+     - none
+     - 282 V4.M5.AUX.2 (a cut narrower than its M5 strap, as under every
+       grid strap)
+   * - the same on a clip of the codec's GDS over one SRAM (2 to 30 um by
+       16 to 34 um)
+     - none
+     - 470 V4.M5.AUX.2
+   * - ``signoff run signoff/zsc_top.toml --only drc,slack,electrical``
+       on the top
+     - none: drc PASS, 3 of 3 items; slack PASS (+23.3 ps setup, +9.7 ps
+       hold) and electrical PASS
+     - 108,467 in 16 rules
+
+The deck ran on 272 of the die's 1,360 windows, as in every whole run.
+The ``tool:`` rows of the top and both revisions were taken off the
+pending list, and the project's stand-in check of markers on SRAM pins
+(``make check-drc-sram-pins`` with its bad case) left ``make signoff``
+with them.
+
+In ``make signoff SIGNOFF_CORES=12 SIGNOFF_RELEASE=1`` from a clean
+checkout of commit ``8becec0`` (partitions at six threads, as ``make``
+lays them out), drc passed in the release runs of the top, ECO 1 and
+ECO 2, and the bank's and codec's release runs passed every check, with
+the same timing, power and IR figures as the whole runs at ``1739b10``.
+The way out that the section above names as untried is this fix.
