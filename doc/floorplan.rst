@@ -406,7 +406,11 @@ Power grid
      - 0.544 / 10.8
      - straps over the whole die and the top's supply pins
 
-The M5 straps cross each SRAM and drop onto its M4 supply pins. The top's
+The M5 straps cross each SRAM and drop onto its M4 supply pins, through
+two single-cut vias a crossing, one at each edge of the 96 nm pin, so that
+each via's M4 pad is 24 nm high and legal by itself; the SRAMs have no
+layout, and at the top nothing draws their pins under the pads (record
+Top DRC markers and LVS short). The top's
 M6 straps over a partition belong to a grid of their own around the
 partition (1 um halo), which also joins them to the M7 straps above. Each
 crossing of such an M6 strap with a partition's M5 pin of the same net
