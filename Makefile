@@ -151,9 +151,27 @@ final-checks: $(if $(WHOLE_CHAIN),whole-top)
 eco-checks: layout-eco2
 	-$(MAKE) -k eco-bench-cases scan-shift-eco2; echo $$? > $(WHOLE)/eco_checks.status
 
-whole-runs: final-checks eco-checks whole-eco2
+# The top's integration views of each revision and their checks, once its whole run is there.
+# Each step is a make of its own that looks at the layouts' content stamps again, so the steps
+# follow one another and the final checks, and no two of them write one stamp at once.
+VIEW_CASES := check-abstract-case model-case sdc-reproduce-case abstract-revisions
+view_checks = -$(MAKE) -k -j 2 check-abstract-$(1) model-check-$(1) sdc-reproduce-$(1) $(2); \
+	echo $$? > $(WHOLE)/view_checks_$(1).status
+
+.PHONY: view-checks-top view-checks-eco1 view-checks-eco2
+view-checks-top: $(if $(WHOLE_CHAIN),whole-top final-checks)
+	$(call view_checks,top,$(filter-out abstract-revisions,$(VIEW_CASES)))
+
+view-checks-eco1: $(if $(WHOLE_CHAIN),whole-eco1 view-checks-top)
+	$(call view_checks,eco1)
+
+view-checks-eco2: $(if $(WHOLE_CHAIN),whole-eco2 view-checks-eco1)
+	$(call view_checks,eco2,abstract-revisions)
+
+whole-runs: final-checks eco-checks whole-eco2 view-checks-top view-checks-eco1 view-checks-eco2
 
 WHOLE_RUNS := bank codec top eco1 eco2
+VIEW_STEPS := view_checks_top view_checks_eco1 view_checks_eco2
 
 signoff-verdict:
 	@status=0; \
@@ -162,7 +180,7 @@ signoff-verdict:
 		echo "$$run: $${verdict:-no verdict}"; \
 		case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	done; \
-	for step in final_checks eco_checks; do \
+	for step in final_checks eco_checks $(VIEW_STEPS); do \
 		result=$$(cat $(WHOLE)/$$step.status 2>/dev/null); \
 		echo "$$step: exit $${result:-none}"; \
 		test "$$result" = 0 || status=1; \
@@ -198,14 +216,35 @@ define handoff_signoff_files
 endef
 
 define handoff_files
-$(HANDOFF)/$(1): gds-$(1) $(if $(filter top,$(1)),,views-$(1)) $(BUILD)/signoff/zsc_$(1)/report.json
+$(HANDOFF)/$(1): gds-$(1) $(if $(filter top,$(1)),top_views-top,views-$(1)) $(BUILD)/signoff/zsc_$(1)/report.json
 	rm -rf $$@ && mkdir -p $$@
 	cp $(BUILD)/$(1)/pnr/results/6_final.gds $(BUILD)/$(1)/pnr/results/6_final.v \
 		$(BUILD)/$(1)/pnr/results/6_final.def $$@/
 	cp constraints/zsc_$(1).func.sdc constraints/zsc_$(1).shift.sdc $$@/
-	$(if $(filter top,$(1)),,cp $(BUILD)/$(1)/views/zsc_$(1).lef $(BUILD)/$(1)/views/zsc_$(1)_*.lib $$@/)
+	$(if $(filter top,$(1)),$(call handoff_top_views,top,$$@),cp $(BUILD)/$(1)/views/zsc_$(1).lef $(BUILD)/$(1)/views/zsc_$(1)_*.lib $$@/)
 	$(call handoff_signoff_files,$(1),$(BUILD)/signoff/zsc_$(1),$$@)
 	cd $$@ && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+endef
+
+# the top's own views of a revision: abstract, Verilog shell, timing model a corner,
+# stand-alone constraints a mode and corner, and the reports of their checks
+top_view_files = $(BUILD)/$(1)/abstract/zsc_top.lef $(BUILD)/$(1)/abstract/zsc_top.v \
+	$(foreach view,slow typical fast,$(MODEL)/$(1)/zsc_top_$(view).lib) \
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(STANDALONE_SDC)/$(1)/zsc_top.$(mode).$(corner).sdc))
+
+.PHONY: $(foreach revision,top $(ECO_LEVELS),top_views-$(revision))
+$(foreach revision,top $(ECO_LEVELS),$(eval top_views-$(revision): $(call top_view_files,$(revision))))
+
+# $(1) revision, $(2) hand-off folder
+define handoff_top_views
+	mkdir -p $(2)/standalone $(2)/reports
+	cp $(BUILD)/$(1)/abstract/zsc_top.lef $(2)/zsc_top.lef
+	cp $(BUILD)/$(1)/abstract/zsc_top.v $(2)/zsc_top.shell.v
+	$(foreach view,slow typical fast,cp $(MODEL)/$(1)/zsc_top_$(view).lib $(2)/ &&) true
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,cp $(STANDALONE_SDC)/$(1)/zsc_top.$(mode).$(corner).sdc $(2)/standalone/ &&)) true
+	cp $(CHECKS)/abstract/$(1).txt $(2)/reports/abstract_check.txt
+	cp $(MODEL)/$(1)/model_check.txt $(2)/reports/model_check.txt
+	cp $(STANDALONE_SDC)/$(1)/reproduce.txt $(2)/reports/standalone_sdc_check.txt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_files,$(level))))
@@ -254,10 +293,11 @@ $(1): $(BUILD)/$(1)/pnr/results/6_final.gds $(BUILD)/$(1)/tb/zsc_tb.sv
 signoff-$(1): $(1)
 	signoff run signoff/zsc_top_$(1).toml
 
-$(HANDOFF)/$(1): $(1) $(BUILD)/signoff/zsc_top-$(1)/report.json
+$(HANDOFF)/$(1): $(1) top_views-$(1) $(BUILD)/signoff/zsc_top-$(1)/report.json
 	rm -rf $$@ && mkdir -p $$@
 	cp $(addprefix $(BUILD)/$(1)/pnr/results/6_final.,gds v def) $$@/
 	cp constraints/zsc_top.func.sdc constraints/zsc_top.shift.sdc $$@/
+	$$(call handoff_top_views,$(1),$$@)
 	$$(call handoff_signoff_files,top_$(1),$(BUILD)/signoff/zsc_top-$(1),$$@)
 	cd $$@ && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 endef
