@@ -10,16 +10,18 @@ boundary. The behaviour at the ports is specified in the Upington-ZSC
 interface specification, and the derivations behind the figures are in the
 Floorplan document and in Upington-ZSC timing constraints.
 
-Release 1.0 of the block is signed off: every level and both revisions
-gave SIGNOFF PASS in release runs of the sign-off command. Unless a
+Release 1.0.1 of the block is signed off: every level and both revisions
+gave SIGNOFF PASS in release runs of the sign-off command, in ``make
+signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit ``ed6431b``,
+which also built and checked the views of section Hand-off views. Unless a
 section says otherwise, every figure below comes from the routed top of
 layout S2 (run C11 of the record Top closure runs with the codec's clock
 pin moved to a later net of the tree, record Clock skew across the levels)
-and from the top's release run on it in ``make signoff SIGNOFF_RELEASE=1``
-from a clean checkout of commit ``8becec0``, in which setup, hold, slew
-and capacitance pass in
-both modes at the slow, typical and fast corners. The clock arrivals at the port registers were read on run C10 and
-not read again on run C11 (section Clocks).
+and from the top's release run on it in that command, in which setup,
+hold, slew and capacitance pass in both modes at the slow, typical and
+fast corners. The layouts are those of release 1.0 (``8becec0``). The clock
+arrivals at the port registers in the first table of section Clocks were
+read on run C10 and not read again on run C11.
 
 Outline
 -------
@@ -220,9 +222,12 @@ tree step's own report on the placed top (slow corner, before routing)
 reads ``clk`` from 231.9 to 486.2 ps over all its sinks, the partitions'
 clock pins included, and ``hclk`` from 197.1 to 200.1 ps.
 
-The chip's clock tree should therefore reach the ``clk`` pin about 506 ps
-(slow corner) and 293 ps (fast corner) ahead of the registers that talk to
-the block, and the ``hclk`` pin about 173 ps and 93 ps ahead.
+The chip's clock tree should therefore reach the ``clk`` pin about 480 ps
+(slow corner) and 279 ps (fast corner) ahead of the registers that talk to
+the block, and the ``hclk`` pin about 141 ps and 76 ps ahead. These are the
+mid arrivals at the registers from which the release's stand-alone
+constraints count the port budgets (section Hand-off views), and the timing
+model gives the spread of the port registers around them.
 
 Port budgets
 ------------
@@ -348,12 +353,15 @@ ECO 2 adds its four flags to the top's ``clk`` chain (5,904 flops).
 Power
 -----
 
-``VDD`` and ``VSS`` are one pin each, on M7 only. Each has 146 straps of
-the die's height (y 0.531 to 160.119 um), 0.544 um wide at a 5.4 um pitch,
-the ``VSS`` strap 1.024 um west of its ``VDD`` neighbour, the first ``VSS``
-strap at x 3.268 um and the first ``VDD`` strap at x 4.292 um. Three shorter
-straps (two of ``VDD``, one of ``VSS``) stand in the channels at x 146.6,
-147.6 and 509.7 um. The chip's grid connects to these straps from M8.
+``VDD`` and ``VSS`` are one pin each, on M7 only. Each has 73 straps of
+the die's height (y 0.531 to 160.119 um), 0.544 um wide at a 10.8 um pitch,
+and the two nets alternate, so that the 146 straps stand 5.4 um apart. Each
+``VSS`` strap stands 1.024 um west of its ``VDD`` neighbour, the first
+``VSS`` strap at x 3.268 um and the first ``VDD`` strap at x 4.292 um (left
+edges). Three shorter straps (y 0.531 to 132.668 um, two of ``VDD`` and one
+of ``VSS``) stand in the channels at x 146.6, 147.6 and 509.7 um, so the
+``VDD`` pin has 75 shapes and the ``VSS`` pin 74. The chip's grid connects
+to these straps from M8.
 
 .. list-table::
    :header-rows: 1
@@ -456,52 +464,265 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every level to GDS, then copies each level's views
-into ``build/handoff/bank``, ``codec``, ``top``, ``eco1`` and ``eco2`` with a ``SHA256SUMS``
-file of their checksums.
+into ``build/handoff/bank``, ``codec``, ``top``, ``eco1`` and ``eco2`` with a
+``SHA256SUMS`` file of their checksums. The chip integrates ``top``,
+``eco1`` or ``eco2``, and the partitions' folders serve only to look inside
+the block.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File in ``top``, ``eco1``, ``eco2``
      - Bank, codec
-     - Top
-   * - GDS (``6_final.gds``)
+   * - GDS, the partitions merged in
+     - ``6_final.gds``
      - yes
-     - yes, the partitions merged in
-   * - DEF (``6_final.def``)
+   * - DEF, netlist
+     - ``6_final.def``, ``6_final.v``
      - yes
+   * - Abstract
+     - ``zsc_top.lef``
      - yes
-   * - Netlist (``6_final.v``)
-     - yes
-     - yes
-   * - Parasitics, one a corner, from the sign-off run's extraction
-     - yes
-     - yes
-   * - SDC, one a mode (``.func.sdc``, ``.shift.sdc``)
-     - yes
-     - yes
-   * - Abstract (LEF)
-     - yes
+   * - Verilog shell, ports only
+     - ``zsc_top.shell.v``
      - no
-   * - Liberty, slow, typical and fast
-     - yes
+   * - Timing model of the functional mode, one a corner
+     - ``zsc_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - yes, the partitions' views
+   * - Stand-alone constraints, one a mode and corner
+     - ``standalone/zsc_top.func.SS.sdc`` and so on
      - no
+   * - Constraints as the sign-off command reads them
+     - ``zsc_top.func.sdc``, ``zsc_top.shift.sdc``
+     - yes
+   * - Parasitics a corner, from the sign-off run's extraction
+     - ``zsc_top_SS.spef`` (``_TT``, ``_FF``)
+     - yes
+   * - Reports of the sign-off run and of the views' checks
+     - ``reports/``
+     - the sign-off run's
 
-The top has no abstract or timing view of its own in the hand-off. Beside
-the views above, each level's folder holds from its whole sign-off run the
-parasitics of each corner (``zsc_LEVEL_SS.spef``, ``_TT``, ``_FF``), the
-setup and hold reports of each mode and corner and the static IR drop
-reports, with a note that every figure resting on the SRAMs' abstract
-views is an estimate. ``build/handoff/eco1`` and ``eco2`` hold each
-revision's GDS, DEF, netlist, constraints and the same reports from its
-own whole run; the partitions' views are the base's. The SDC files take
-the mean clock arrival from a procedure that the sign-off command
-installs, so they must be read where that command is installed.
+The folders of ECO 1 and ECO 2 hold the same views written from each
+revision's own routed database, final netlist and whole sign-off run. The
+revisions keep the base's ports, pins, outline and supply pins, so their
+abstracts and shells are the base's byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File, every revision
+     - SHA-256
+   * - ``zsc_top.lef``
+     - ``54a6fe787a3464d455ac80fb124b1f9efe4bd53cd444d9f7c86f7d78f4d02547``
+   * - ``zsc_top.shell.v``
+     - ``7ce2b3bb085c7b34a2c8066a9e51be6d0cb5a07915bfccaf208681f445f6c291``
+
+The abstract's first line names the version of the layout tool that wrote
+it, so a rebuild with another version changes its checksum. The revisions' timing models and stand-alone
+constraints differ in the figures, and a chip must take those of the
+revision that it builds.
+
+Abstract
+~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` macro of 791.64 x 160.65 um with its
+origin at the die's lower left corner. It holds the 2,045 signal pins with
+the layer, direction and shapes of the DEF (113 on M4 at the west edge,
+762 on M5 at the north edge, 1,170 on M5 at the south edge), the supply
+pins ``VDD`` (``USE POWER``, 75 shapes) and ``VSS`` (``USE GROUND``, 74
+shapes) on M7, and obstructions over the whole die on M1 to M7 and on the
+threshold implant layers. The chip therefore routes over the block only on
+M8 and above, reaches the signal pins from outside the die's edge, and
+joins the supply straps from M8.
+
+A copy must be placed with its pins on the chip's M4 and M5 tracks, as the
+macro placer snaps it. The abstract was placed in R0 in a test chip with a
+chip pin facing each signal pin, and all 2,045 connections routed with no
+violation. No other orientation was tried, so a mirrored copy needs its own
+check of pin access.
+
+Timing model
+~~~~~~~~~~~~
+
+The timing model of each corner is written by the static timer from the
+final netlist of the revision's whole sign-off run and that run's
+parasitics of the corner, with the partitions' timing views of the corner,
+propagated clocks, ``scan_en`` at 0 and the block's 5% on-chip variation
+derates. Drivers, loads, clock uncertainty and port budgets are left to the
+chip. The model gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs
+   * - ``clk``, ``hclk``
+     - minimum and maximum clock tree path (insertion delay to the
+       registers that face the ports), minimum pulse width, minimum period
+   * - ``quad_*``, ``l2_*`` and ``ahb_*`` inputs, ``scan_in[11]``
+     - setup and hold against their clock
+   * - ``scan_in[10:0]``
+     - hold only, since no core register takes them while ``scan_en`` is 0
+   * - every output
+     - clock-to-output from its clock
+   * - ``rst_n``
+     - recovery and removal against ``clk``, at the core reset
+       synchronizer's clear pins and the partitions' reset pins
+   * - ``hreset_n``
+     - setup and hold against ``hclk`` (the slave's address phase
+       register takes it synchronously), and the same tables again as
+       recovery and removal for the fabric reset synchronizer
+
+``scan_en`` and the three AHB-Lite inputs that select nothing
+(``ahb_haddr[1:0]``, ``ahb_htrans[0]``) have no arc. Every pin carries its
+capacitance.
+
+The check arcs carry the block's derates, and the delay and clock tree arcs
+are nominal. The chip must therefore derate the model's delays as it does
+any cell's, and put no check derate on the instance.
+
+The insertion delay to the port registers, without derates, from the
+earliest to the latest register (base revision, ``make signoff`` at
+``ed6431b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``clk``, 2,072 registers
+     - 430.3 to 479.3
+     - 319.4 to 357.2
+     - 254.3 to 286.0
+   * - ``hclk``, 84 registers
+     - 110.3 to 118.7
+     - 80.1 to 87.2
+     - 62.7 to 69.7
+
+The chip's tree must reach each copy's ``clk`` and ``hclk`` pins earlier
+than the chip's own registers that talk to it, by about these figures; the
+port budgets below count from the clock arrival at the block's registers,
+so any difference between the chip's registers and the block's is spent
+from those budgets. The sixteen copies are balanced by the chip's tree
+alone, since each copy's figures are equal.
+
+The model leaves out:
+
+- the assertion of ``rst_n`` through the core reset synchronizer's
+  asynchronous clear to ``quad_ready`` and ``result_valid`` (573 ps at the
+  slow corner), since clear arcs are not timed, as in the block's own runs;
+- removal at the partitions' reset pins, whose own constraints leave the
+  reset's hold unchecked;
+- the functional false path on the setup of ``scan_out[10:0]``, which the
+  chip must add in its functional mode;
+- the L2 link's registers inside the codec from the insertion figures;
+- every path inside the block, which the block's own whole runs sign off,
+  and power and noise;
+- the area of the die: the model's ``area`` (52,388 um2) is that of the
+  cells, so the chip takes the block's size from the abstract.
+
+Because ``hreset_n``'s recovery arc copies the setup of the address phase
+register, it is pessimistic for the synchronizer's clear; by how much was
+not measured.
+
+The chip times scan shift through the block from the shift constraints'
+port budgets (4,000 ps in and out at the 10 ns scan clock), without a shift
+model.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` take each port budget from the mean
+clock arrival through a procedure that only the sign-off command installs.
+``standalone/`` holds the same constraints for each mode and corner with
+that arrival written out as figures, in ps and fF, readable by any SDC
+reader. Each budget counts from the clock arrival at a register near the
+mean of its clock, early for ``-min`` and late for ``-max``, which is added
+to an input delay and taken from an output delay. The file's first lines
+name that register and its two arrivals. Base revision, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - Early / late arrival (ps)
+   * - ``clk``
+     - ``u_regfile.command_q[0]``
+     - 442.6 / 518.2
+   * - ``hclk``
+     - ``u_reg_bridge.wdata_q[21]``
+     - 130.1 / 151.4
+
+The timer removes no reconvergence pessimism between the reference
+register's clock path and a port path, so the figures give the same slack.
+Read in the static timer with the final netlist and each corner's
+parasitics, they give the worst setup and hold slack of each mode and
+corner of the sign-off run within 0.054 ps on every revision
+(``reports/standalone_sdc_check.txt``).
+
+Use for sixteen copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Each copy
+   * - Placement
+     - on the M4 and M5 track grid, in R0 (the orientation checked); no
+       chip wire below M8 over the die
+   * - Supply
+     - ``VDD`` and ``VSS`` on the M7 straps, joined from the chip's M8
+   * - Clocks
+     - ``clk`` and ``hclk`` pins reached ahead of the chip's port
+       registers by the insertion delay above
+   * - Port budgets
+     - as in section Port budgets, from the stand-alone constraints of the
+       corner
+   * - Resets
+     - ``rst_n`` and ``hreset_n`` as in section Resets; the model's
+       recovery and removal arcs bound their release
+   * - Scan
+     - twelve chains a copy (section Scan), shifted from the shift
+       constraints' port budgets
+
+The model's harness check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A small chip-side harness puts a launch register on every input bit and a
+capture register on every output bit of each port group, clocked from the
+chip's ``clk`` and ``hclk``, and is timed twice at the slow and the fast
+corner: with the block as its timing model, and as its final netlist with
+the sign-off run's parasitics. The worst slack of each group agrees within
+5 ps, except two rows in which the model is pessimistic, listed with their
+cause in ``handoff/model_differences.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, group, check
+     - Model / netlist (ps)
+     - Difference
+   * - slow, quad inputs, hold
+     - -291.3 / -284.2
+     - -7.1 ps
+   * - slow, AHB-Lite outputs, setup
+     - 1413.0 / 1418.9
+     - -5.9 ps
+
+The harness's hold figures are negative because its registers are clocked
+at the pin, with no chip tree. The check fails on any other row beyond
+5 ps, or on a listed row beyond its bound or on the model's optimistic
+side.
 
 Known limits
 ------------
 
-The top's release run in ``make signoff SIGNOFF_RELEASE=1`` at ``8becec0``
+The top's release run in ``make signoff SIGNOFF_RELEASE=1`` at ``ed6431b``
 gave SIGNOFF PASS with 30 checks passed, and each revision's with 31. The
 pending list is empty. These are known limits of the figures, or of the
 design:
@@ -518,6 +739,11 @@ design:
   budgets' 0 ps minimum meets registers clocked after the mean.
 - Bank 2's mean register stands 28.8 ps before the top's at the slow
   corner, within 1.2 ps of the clock skew check's allowance of 30 ps.
+- The timing model is 7.1 ps pessimistic in hold at the quad inputs and
+  5.9 ps in setup at the AHB-Lite outputs at the slow corner against the
+  netlist (section Hand-off views), and leaves out the paths listed there.
+- The abstract was checked for pin access in R0 only and carries no
+  antenna figures on its pins.
 - A bank's fills and writebacks of one plane take turns, so miss
   throughput is low, and the codec's depth and stencil tile-state lines
   share cache lines and evict each other.
