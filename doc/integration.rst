@@ -714,7 +714,10 @@ cause in ``handoff/model_differences.txt``:
      - 1413.0 / 1418.9
      - -5.9 ps
 
-The harness's hold figures are negative because its registers are clocked
+Both differences come from the timer that writes the model, whose delays
+of complex cells differ from the sign-off timer's (AO332x1 6.9 ps faster
+and OA222x2 4.7 ps slower on those two paths). The harness's hold figures
+are negative because its registers are clocked
 at the pin, with no chip tree. The check fails on any other row beyond
 5 ps, or on a listed row beyond its bound or on the model's optimistic
 side.

@@ -97,15 +97,41 @@ credit, so both sessions moved to it:
      - -0.05 ps
 
 With OpenSTA every row of the three revisions agrees within 5 ps except
-two, in which the model is pessimistic. Both are listed with their cause in
+two, in which the model is pessimistic. Both are listed in
 ``handoff/model_differences.txt`` and pass only within their bound (9 ps and
-8 ps) and on the model's pessimistic side. The quad hold row follows the
-model's hold tables, which take the input transition into account through
-the port buffer only; the harness drives ``quad_valid[1]`` with a 33 ps
-transition. The AHB-Lite row is the clock-to-output of ``ahb_hresp``, 5.6 ps
-(nominal) longer in the model than the netlist's worst path through that
-port, from the register bridge's ``settle_q[1]``; its cause inside the model
-writer was not found.
+8 ps) and on the model's pessimistic side. Both have one cause: the model
+is written by the layout tool's timer, whose delays of complex cells differ
+from OpenSTA's, as in the reproduction of the constraints below. Each
+row's path was timed on the base's final netlist and parasitics at the slow
+corner in both timers, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cell on the path
+     - Layout tool's timer
+     - OpenSTA
+     - Path, difference
+   * - quad inputs, hold (``quad_valid[1]`` to
+       ``g_pipe[1].u_pipe_input.head_tile_q[1]``)
+     - AO332x1, minimum delay
+     - 26.5 ps
+     - 33.4 ps
+     - hold slack 7.6 ps worse in the layout tool's timer (hold time
+       0.6 ps longer too)
+   * - AHB-Lite outputs, setup (``u_reg_bridge.settle_q[1]`` to
+       ``ahb_hresp``)
+     - OA222x2, maximum delay
+     - 57.6 ps
+     - 52.9 ps
+     - arrival 475.1 against 470.1 ps, 5.0 ps
+
+The first cause given for these rows when the check was written (a hold
+table that follows the input transition only through the port buffer, and
+no cause found for the second row) was replaced by this one after the
+release run, with the bounds unchanged; the check passes on the release
+run's sessions with either text.
 
 Stand-alone constraints
 -----------------------
