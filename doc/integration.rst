@@ -536,6 +536,9 @@ threshold implant layers. The chip therefore routes over the block only on
 M8 and above, reaches the signal pins from outside the die's edge, and
 joins the supply straps from M8.
 
+The abstract leaves out antenna figures on its pins, and every shape of
+the block below M8 other than pins and supply straps.
+
 A copy must be placed with its pins on the chip's M4 and M5 tracks, as the
 macro placer snaps it. The abstract was placed in R0 in a test chip with a
 chip pin facing each signal pin, and all 2,045 connections routed with no
@@ -659,10 +662,15 @@ name that register and its two arrivals. Base revision, slow corner:
 
 The timer removes no reconvergence pessimism between the reference
 register's clock path and a port path, so the figures give the same slack.
-Read in the static timer with the final netlist and each corner's
-parasitics, they give the worst setup and hold slack of each mode and
+They leave out the timer settings that the sign-off command turns on,
+recovery, removal and clock gating checks among them, which a chip's timer
+needs to time the resets as the block's runs do. Read in the static timer
+with the final netlist and each corner's parasitics, they give the worst setup and hold slack of each mode and
 corner of the sign-off run within 0.054 ps on every revision
 (``reports/standalone_sdc_check.txt``).
+
+The Verilog shell holds the ports alone, with their directions and widths,
+for the chip's netlist; it leaves out everything inside the block.
 
 Use for sixteen copies
 ~~~~~~~~~~~~~~~~~~~~~~
