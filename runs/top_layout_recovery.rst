@@ -1,0 +1,227 @@
+Top layout recovery
+===================
+
+The top is laid out again from its frozen netlist for release 1.1. Every
+run below is compared with the baseline of release 1.0.1 by the same
+scripts and targets.
+
+Baseline: release 1.0.1
+-----------------------
+
+The top's own cells are counted by class and its sign-off power summed by
+the same classes with ``scripts/cell_classes.py``, through ``make
+top-classes-top``, ``top-classes-eco1`` and ``top-classes-eco2``
+(``tools/classes.mk``), and every final netlist is checked against the
+dont-use list with ``scripts/check_dont_use.py`` (``make
+check-dont-use-<level>``). The databases read are release 1.0.1's, built by
+the release run of ``make signoff`` at commit ed6431b and kept read-only in
+``/var/cache/zsc-rel``:
+
+- ``top/pnr/results/6_final.v`` and ``6_final.def``, and the instance lists
+  of ``2_1_floorplan.odb``, ``3_6_place_repair_timing.odb``,
+  ``4_1_cts.odb``, ``5_2_route.odb`` and ``6_1_fill.odb``, each written by
+  laypnr with ``scripts/dump_instances.tcl``;
+- ``eco1/pnr/results/6_final.{v,def}`` and ``eco2/pnr/results/6_final.{v,def}``;
+- the synthesised netlists ``top/synth/zsc_top.v``, ``eco1/synth/zsc_top.v``
+  and ``eco2/synth/zsc_top.v``;
+- the whole sign-off runs' per-instance power,
+  ``signoff/zsc_top/power/instances.tsv``, ``signoff/zsc_top-eco1/...`` and
+  ``signoff/zsc_top-eco2/...``, and their ``report.json``.
+
+The commands::
+
+    make top-classes-top top-classes-eco1 top-classes-eco2 \
+        CLASSES_BUILD=/var/cache/zsc-rel CLASSES_OUT=/var/cache/zsc-classes
+    make check-dont-use-bank check-dont-use-codec check-dont-use-top \
+        check-dont-use-eco1 check-dont-use-eco2 CLASSES_BUILD=/var/cache/zsc-rel
+    make top-classes-case check-dont-use-case \
+        CLASSES_BUILD=/var/cache/zsc-rel CLASSES_OUT=/var/cache/zsc-classes
+
+Classes
+~~~~~~~
+
+Every instance of the final DEF and netlist falls in one class, by rules in
+this order: partitions (masters ``zsc_bank``, ``zsc_codec``); filler and
+decap cells; tap and tie cells; spare cells (``spare_*``); ECO patch cells
+(in a revision, what is absent from the parent's final netlist, and cells
+named ``ecoN_*``); clock tree cells (a cell whose output is on a net that the
+DEF marks ``USE CLOCK``); registers of the synthesised netlist; other
+instances whose name the synthesised netlist has; hold buffers
+(``hold<N>``); the layout tool's repair cells by name family. An instance
+that no rule takes stops the script with its name. Partitions are a line of
+their own, fillers and decaps are counted apart, and neither is in the
+totals of own logic. A revision's synthesised logic is looked up in its own
+and its ancestors' synthesised netlists, since its layout keeps the base
+synthesis's names (ECO 1's final netlist has 287 cell names that its own
+synthesis does not give).
+
+The ``USE CLOCK`` marks were checked against a trace from the ``clk`` and
+``hclk`` ports through buffers and inverters: in the base top the 286
+marked nets and the 286 traced nets are the same. Instances that two rules
+match take the first: the five partitions and two tie cells also carry
+synthesised names, and ECO 2's four new flags (``u_scoreboard.evict_wait_q``,
+scan flops named by synthesis) are counted as ECO patch cells.
+
+Cells and power by class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power in mW from the sign-off runs' per-instance tables (typical corner,
+the runs' activity); barred is the count of cells of the dont-use list::
+
+                                   base top                   ECO 1                     ECO 2
+    class                       cells barred    mW       cells barred    mW       cells barred    mW
+    synthesised logic           16591   2735  0.5905     16591   2735  0.5911     16576   2735  0.5920
+    scan flops (registers)       6002      0  7.3176      6002      0  7.3163      6002      0  7.3166
+    clock tree cells              284      0  3.7431       283      0  3.7382       283      0  3.7462
+    hold buffers                 4005      0  0.2059      4005      0  0.2060      4005      0  0.2060
+    repeaters, repair buffers   15326      0  1.5776     15326      0  1.5802     15324      0  1.5832
+    tap and tie cells            4295      0  0.0000      4295      0  0.0000      4295      0  0.0000
+    spare cells                     0      0  0.0000         0      0  0.0000         0      0  0.0000
+    ECO patch cells                 0      0  0.0000        31      0  0.0001       204      0  0.0064
+    own logic                   46503   2735 13.4348     46533   2735 13.4318     46689   2735 13.4504
+    filler and decap (apart)   110192      -  0.0000    110207      -  0.0000    110333      -  0.0000
+    partitions (a line)             5      0  162.0681       5      0  162.0681       5      0  162.0681
+
+The scan flop class holds the 5,998 SDFH scan flops and the four
+DFFASRHQNx1 flops of the reset synchronizers, which have no scan twin. The
+tap and tie class is 4,283 taps and 12 tie cells. The partitions' power is
+the runs' ``macro_power_mw`` from their views; their rows in the power
+tables are 0.
+
+By kind, own logic only (mW)::
+
+                   internal  switching  leakage    total   clock (the clock tree class)
+    base top         9.1192     4.1496   0.1659  13.4348   3.7431
+    ECO 1            9.1145     4.1516   0.1657  13.4318   3.7382
+    ECO 2            9.1200     4.1644   0.1659  13.4504   3.7462
+
+Each sum equals the run's own figure in ``report.json`` (internal,
+switching, leakage and clock power to 0.0001 mW), and own logic plus the
+partitions gives the whole-run ``power_mw``: 175.50 mW for the base top,
+175.50 for ECO 1, 175.52 for ECO 2. The scan flop class equals the runs'
+``sequential_power_mw`` in the base and ECO 1; in ECO 2 the run's figure is
+0.0048 mW higher, the four new flags in the ECO class. Every power row
+matched an instance, every instance had a row, and every row's cell was the
+instance's master.
+
+Hold buffers
+~~~~~~~~~~~~
+
+By the endpoint that each protects and the step that added it (base top;
+ECO 1 and ECO 2 have the same 4,005)::
+
+    endpoint                                         cells   tree step 4_1_cts   ECO stage 6_1_fill
+    quad input registers                              2940                2898                   42
+      of which g_pipe[*].u_pipe_input only            2910                2868                   42
+      g_pipe[*].u_return_path only                      20                  20                    0
+      u_slot_usage only                                  9                   9                    0
+      all three                                          1                   1                    0
+    scan inputs                                        342                 193                  149
+    other                                              723                 300                  423
+      registers                                        416                  74                  342
+      partition inputs                                 224                 224                    0
+      output ports                                      80                   0                   80
+      registers and scan inputs                          2                   2                    0
+      quad input registers, not from the ports           1                   0                    1
+    all                                               4005                3391                  614
+
+A buffer protects a scan input where the chain of buffers after it ends on
+scan flops' SI pins or partitions' ``scan_in`` pins only. It protects a quad
+input register where it reads a net that the ``quad_*`` ports reach through
+logic and the logic after it reaches such a register's data pin. The quad
+input registers are the registers whose data pins the 704 ``quad_*`` input
+bits reach through logic alone: 2,016 of them, 1,392 of the 1,400
+``g_pipe[*].u_pipe_input`` registers, 596 of the 988
+``g_pipe[*].u_return_path`` registers and all 28 of ``u_slot_usage``. The
+buffers' power is 0.206 mW in all, 0.187 mW of it at the ``u_pipe_input``
+registers.
+
+Repeaters and repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By name family and the first stage that holds them (base top)::
+
+    family        cells  2_1_floorplan  3_6_place_repair_timing  4_1_cts  6_1_fill     mW
+    rebuffer      13126             18                     7944      359      4805  1.3251
+    remap           152              0                      124       28         0  0.0039
+    load_slew       795              0                      731        0        64  0.1856
+    port_buffer    1253              0                        0        0      1253  0.0629
+    all           15326             18                     8799      387      6122  1.5776
+
+The routing step (``5_2_route``) adds no cell; the clock tree's 284 cells all
+come from the tree step. ECO 2 removed one ``rebuffer`` and one ``load_slew``
+cell with the 15 gates that its patch replaced.
+
+ECO patch cells
+~~~~~~~~~~~~~~~
+
+ECO 1 adds 31 gates (``eco1_gate_*``, 0.0001 mW). ECO 2 adds 173 cells: 34
+gates, 128 repeaters and 7 driver buffers (``eco2_*``) and the four flags
+named by synthesis; with ECO 1's 31 gates its ECO class is 204 cells and
+0.0064 mW, 0.0048 mW of it the four flags.
+
+Cells of the dont-use list
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-dont-use-<level>`` on the release's final netlists, against
+``PNR_DONT_USE`` (``*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*``)::
+
+    bank    PASS      0
+    codec   PASS      0
+    top     FAIL   2735   INVxp33_ASAP7_75t_R 2350, NAND2xp67_ASAP7_75t_R 256, NOR2xp67_ASAP7_75t_R 116,
+                          NAND2xp67_ASAP7_75t_L 6, INVxp67_ASAP7_75t_R 4, NOR2xp67_ASAP7_75t_L 2,
+                          NAND2xp67_ASAP7_75t_SL 1
+    eco1    FAIL   2735   the same
+    eco2    FAIL   2735   the same
+
+This is the baseline: the top's three netlists fail now. All 2,735 cells
+are synthesised gates, none of them a repair or tree cell, and all carry
+their barred master in the floorplan database already (``2_1_floorplan``,
+5,063 barred cells there, 2,742 after the placement repair). The floorplan
+step's ``repair_timing`` resized 6,143 instances (log
+``2_1_floorplan.log``), and the flow sets the dont-use list only from the
+placement repair on (``flow/scripts/dont_use.tcl``). The class report's
+filler line also counts 13,604 ``FILLERxp5`` cells as barred, since
+``*xp*_ASAP7*`` matches them; the filler step takes its own list of cells,
+and they are not counted among the 2,735.
+
+Checked against the release's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Placed cells of the routed top: 42,220 (own logic 46,503 less 4,283 taps),
+  against 23,029 from synthesis. 22,595 of the synthesised cells keep their
+  names (16,591 gates, 6,002 registers, 2 tie cells), and 434 synthesised
+  names are gone from the final netlist.
+- ``rebuffer*`` 13,126, ``port_buffer*`` 1,253, ``load_slew*`` 795, as
+  given.
+- ``hold*`` 4,005: 3,391 from the tree step and 614 from the ECO stage, the
+  same as the layout's logs (``4_1_cts.log``: 3,390 + 1;
+  ``6_1_eco.log``: 1 + 563 + 38 + 12).
+- Barred ``xp`` cells 2,735, 2,350 of them INVxp33.
+- Whole-run power 175.50 mW: 13.43 mW of the top's own cells and 162.07 mW
+  of the partitions.
+
+Odd
+~~~
+
+- The base top's clock leaf buffer ``clkbuf_leaf_0_clk`` (BUFx10) drives
+  no load and costs 0.0042 mW of clock power. ECO 1's patch removes it as a
+  dead cell, but its net ``clknet_leaf_0_clk`` stays in both revisions'
+  DEF, marked ``USE CLOCK`` and with no pins, so ECO 1 and ECO 2 have one
+  clock tree cell fewer (283) and one marked clock net that the trace does
+  not reach.
+- No cell was in doubt beyond the overlaps named under Classes, and no
+  instance was left without a class.
+
+Bad cases
+~~~~~~~~~
+
+- ``make top-classes-case``: ``tests/cases/classes_unclassed_cell.py``
+  renames the first synthesised gate of the top's final netlist
+  (``_24933_``, NOR2x1) to ``unclassed_case_0``; the script stops with
+  ``error: no class rule matches 1 instance(s):`` and the cell's name, and
+  writes no report. It failed as it should.
+- ``make check-dont-use-case``: ``tests/cases/dont_use_barred_cell.v``, six
+  instances with one INVxp33; the check reports that one cell and fails. It
+  failed as it should. The case reads nothing from a build and is a step of
+  ``make test``.
