@@ -27,6 +27,9 @@ model_partitions = $(foreach level,bank codec,$(BUILD)/$(level)/views/zsc_$(leve
 
 .PHONY: model-views model-checks model-case $(addprefix model-check-,$(MODEL_REVISIONS))
 
+# The model stays with laypnr. The write_timing_model of OpenSTA 3.1.0 takes the derates off before
+# it times the block, writes scalar checks and gives each output one clock-to-output arc from its
+# latest path, so its models of release 1.0.1 stood up to 76 ps optimistic in the harness.
 # $(1) revision, $(2) corner
 define model_view_rule
 $(call model_file,$(1),$(2)): $(call model_run,$(1))/layout/final.v $(call model_run,$(1))/parasitics/$(2).spef \
