@@ -724,7 +724,11 @@ cause in ``handoff/model_differences.txt``:
 
 Both differences come from the timer that writes the model, whose delays
 of complex cells differ from the sign-off timer's (AO332x1 6.9 ps faster
-and OA222x2 4.7 ps slower on those two paths). The harness's hold figures
+and OA222x2 4.7 ps slower on those two paths). The sign-off timer's own
+model writer is not used in its place, because it leaves out the block's
+derates and the outputs' minimum delays, which left its models of release
+1.0.1 up to 76.4 ps optimistic in the harness (record Integration views of
+the top, section Timing model written by OpenSTA). The harness's hold figures
 are negative because its registers are clocked
 at the pin, with no chip tree. The check fails on any other row beyond
 5 ps, or on a listed row beyond its bound or on the model's optimistic

@@ -133,6 +133,129 @@ no cause found for the second row) was replaced by this one after the
 release run, with the bounds unchanged; the check passes on the release
 run's sessions with either text.
 
+Timing model written by OpenSTA
+-------------------------------
+
+Since both listed rows trace to the timer that writes the model, the model
+was also written by OpenSTA's ``write_timing_model``, the sign-off
+command's timer, and put through the harness check unchanged. Here the
+figures come from the harness check on release 1.0.1's sign-off runs, model
+written by OpenSTA (``make model-check-top``, ``-eco1``, ``-eco2`` and
+``model-case``, with ``BUILD`` pointed at a build holding that release's
+sign-off runs and partition views). ``flow/scripts/write_model.tcl`` runs
+in both timers once its errors are plain Tcl errors and the registers come
+from ``all_registers -cells``. In the layout tool that version writes all
+nine models of the release byte for byte.
+
+OpenSTA's model closes the AHB-Lite setup row (-5.94 to +0.04 ps) but turns
+the quad hold row optimistic, and 20 of the 32 rows of every revision fail,
+each with the model optimistic. The base at the slow corner, model minus
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - Netlist (ps)
+     - Layout tool's model
+     - OpenSTA's model
+   * - quad inputs, setup
+     - 790.13
+     - -2.35 ps
+     - +76.40 ps, fail
+   * - quad inputs, hold
+     - -284.16
+     - -7.12 ps, listed
+     - +27.05 ps, fail
+   * - result outputs, setup
+     - 82.13
+     - -0.98 ps
+     - +0.06 ps
+   * - result outputs, hold
+     - 551.46
+     - +0.15 ps
+     - +73.72 ps, fail
+   * - L2 inputs, setup
+     - 989.75
+     - +0.20 ps
+     - +28.46 ps, fail
+   * - L2 inputs, hold
+     - -280.81
+     - +0.15 ps
+     - +4.44 ps
+   * - L2 outputs, setup
+     - 160.32
+     - -1.07 ps
+     - +0.03 ps
+   * - L2 outputs, hold
+     - 529.95
+     - +0.13 ps
+     - +32.00 ps, fail
+   * - AHB-Lite inputs, setup
+     - 1715.30
+     - -0.46 ps
+     - +31.63 ps, fail
+   * - AHB-Lite inputs, hold
+     - 24.14
+     - -0.05 ps
+     - +0.65 ps
+   * - AHB-Lite outputs, setup
+     - 1418.94
+     - -5.94 ps, listed
+     - +0.04 ps
+   * - AHB-Lite outputs, hold
+     - 204.47
+     - -0.05 ps
+     - +14.82 ps, fail
+   * - reset inputs, setup
+     - 470.68
+     - -0.33 ps
+     - +64.64 ps, fail
+   * - reset inputs, hold
+     - -183.02
+     - +0.25 ps
+     - +18.04 ps, fail
+   * - ``hreset_n`` input, setup
+     - 1869.70
+     - -0.13 ps
+     - +23.14 ps, fail
+   * - ``hreset_n`` input, hold
+     - -70.49
+     - +0.22 ps
+     - -2.64 ps
+
+At the fast corner the same ten rows fail, by 6.9 to 31.9 ps. Every
+difference of the ECO revisions is within 2.8 ps of the base's, and their
+netlist sessions gave the release's figures to 0.01 ps.
+
+The writer takes the derating factors off before it times the block, so its
+check arcs are nominal: models written with and without the block's derates
+differ only in the library name. Its hold value at ``quad_valid[1]``
+(319.15 ps) is, with its sign turned, the slack of that port's hold path in
+``report_checks`` without derates. With the derates applied by hand to that
+report the value becomes 349.8 ps, 7.2 ps under the layout tool's 357.0 ps
+at zero slews, which agrees with the listed cause. Each check arc is a
+single value, with no slew index, and each output has one clock-to-output
+arc, from its latest path, so an output's hold is timed on its maximum
+delay. The model also carries no ``max_transition`` or ``max_capacitance``
+on its pins, and no minimum period or pulse width on ``clk`` and ``hclk``.
+
+Pin capacitances agree within 0.0001 fF, every other pin has the same kinds
+of arcs, and the insertion figures that the script moves the clock tree
+arcs to are within 0.1 ps of the layout tool's at all three corners (slow,
+base: ``clk`` 430.2 to 479.3 ps, ``hclk`` 110.3 to 118.7 ps). The writer's
+clock tree arcs are single values too, so after the move they carry no slew
+dependence. An OpenSTA model session took 52 to 63 s, against 7 to 9 s in
+the layout tool.
+
+The layout tool therefore still writes the model, and both rows stay listed
+with their bounds and cause. With the models rebuilt that way on the same
+runs, all three revisions pass with the two listed rows at their release
+figures, and the bad input fails at the slow results setup, 53.48 ps off.
+The bad input was not run on OpenSTA's model, whose tables put an index
+line before the values, which its generator does not read (``error:
+result_mask[3] has no clock-to-output table``).
+
 Stand-alone constraints
 -----------------------
 

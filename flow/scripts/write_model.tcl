@@ -60,7 +60,7 @@ dict for {port clock} $async_ports {
     }
   }
   if { [dict size $ends] == 0 } {
-    utl::error FLW 991 "$port reaches no timing check"
+    error "$port reaches no timing check"
   }
   dict for {role pins} $ends {
     puts "$port: [llength $pins] $role ends, as [lindex $pins 0]"
@@ -74,11 +74,16 @@ dict for {port clock} $async_ports {
 # Insertion delay to the registers that face the ports, without derates as
 # the writer's own, from the earliest to the latest. Registers inside a
 # partition are left out.
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
 set port_registers {}
 foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
                 [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-  if { [get_full_name $cell] != "" && [get_property $cell is_sequential] && ![get_property $cell is_macro] } {
-    dict set port_registers [get_full_name $cell] 1
+  set name [get_full_name $cell]
+  if { $name != "" && [dict exists $registers $name] && ![get_property $cell is_macro] } {
+    dict set port_registers $name 1
   }
 }
 unset_timing_derate
@@ -100,7 +105,7 @@ foreach clock [all_clocks] {
   }
   set name [get_name $clock]
   if { [llength $early_rise] == 0 } {
-    utl::error FLW 992 "no port register on $name"
+    error "no port register on $name"
   }
   dict set insertion $name min_clock_tree_path [list [tcl::mathfunc::min {*}$early_rise] [tcl::mathfunc::min {*}$early_fall]]
   dict set insertion $name max_clock_tree_path [list [tcl::mathfunc::max {*}$late_rise] [tcl::mathfunc::max {*}$late_fall]]
@@ -138,7 +143,7 @@ close $model
 dict for {clock arcs} $insertion {
   set pin_span [group_span $text "pin(\"$clock\") \{" 0]
   if { $pin_span == "" } {
-    utl::error FLW 993 "no pin $clock in the model"
+    error "no pin $clock in the model"
   }
   set moved_arcs 0
   foreach span [lreverse [timing_groups $text $pin_span]] {
@@ -149,7 +154,7 @@ dict for {clock arcs} $insertion {
     incr moved_arcs
     foreach table {cell_rise cell_fall} target [dict get $arcs $type] {
       if { ![regexp "$table\\(\[^)\]*\\) \[\{\]\\s*values\\(\"(\[^\"\]*)\"\\);" $group whole values] } {
-        utl::error FLW 994 "no $table in the $type arc of $clock"
+        error "no $table in the $type arc of $clock"
       }
       set offset [expr { $target - [lindex [split $values ,] 0] }]
       set moved [join [lmap value [split $values ,] { format %.2f [expr { $value + $offset }] }] ,]
@@ -159,7 +164,7 @@ dict for {clock arcs} $insertion {
     set text [string replace $text {*}$span $group]
   }
   if { $moved_arcs != 2 } {
-    utl::error FLW 996 "$clock has $moved_arcs clock tree arcs in the model, not 2"
+    error "$clock has $moved_arcs clock tree arcs in the model, not 2"
   }
 }
 
@@ -168,7 +173,7 @@ dict for {clock arcs} $insertion {
 dict for {port kind} $async_types {
   set pin_span [group_span $text "pin(\"$port\") \{" 0]
   if { $pin_span == "" } {
-    utl::error FLW 995 "no pin $port in the model"
+    error "no pin $port in the model"
   }
   set added {}
   set checks {}
@@ -187,7 +192,7 @@ dict for {port kind} $async_types {
     }
   }
   if { ![dict exists $checks setup_rising] || ![dict exists $checks hold_rising] } {
-    utl::error FLW 997 "$port lacks a setup or a hold arc in the model"
+    error "$port lacks a setup or a hold arc in the model"
   }
   if { $added != "" } {
     set close [lindex $pin_span 1]
