@@ -301,7 +301,8 @@ if { [llength $new_registers] > 0 } {
   set clock_flops {}
   foreach cell [all_registers -clock [get_clocks clk] -cells] {
     set flop [sta::sta_to_db_inst $cell]
-    if { [string match SDFH* [[$flop getMaster] getName]] && [lsearch $new_registers $flop] < 0 } {
+    if { [string match SDFH* [[$flop getMaster] getName]] && [lsearch $new_registers $flop] < 0
+         && ![string match spare_* [$flop getName]] } {
       lappend clock_flops $flop
     }
   }
