@@ -41,6 +41,7 @@ TEST_STEPS := synth check-cases $(addprefix ci-,$(LEVELS)) place-bank equiv-bank
 all: synth
 
 include $(sort $(wildcard tools/*.mk))
+include scripts/spares.mk
 
 # synthesis and its threshold mix
 define synth_targets
@@ -168,10 +169,21 @@ view-checks-eco1: $(if $(WHOLE_CHAIN),whole-eco1 view-checks-top)
 view-checks-eco2: $(if $(WHOLE_CHAIN),whole-eco2 view-checks-eco1)
 	$(call view_checks,eco2,abstract-revisions)
 
-whole-runs: final-checks eco-checks whole-eco2 view-checks-top view-checks-eco1 view-checks-eco2
+# The top's layout targets on every revision: no barred cell, spare cells spread and tied, the
+# own cells and power by class, and the long nets' estimate against their extraction, each with
+# its bad case. They read the whole runs' power, so they come last.
+RECOVERY_CHECKS := $(addprefix check-dont-use-,$(LEVELS) $(ECO_LEVELS)) check-dont-use-case \
+	$(addprefix check-spares-,top $(ECO_LEVELS)) check-spares-case check-spares-patch-case \
+	$(addprefix top-classes-,top $(ECO_LEVELS)) top-classes-case long-nets-top long-nets-case
+
+.PHONY: recovery-checks
+recovery-checks: $(if $(WHOLE_CHAIN),view-checks-eco2)
+	-$(MAKE) -k $(RECOVERY_CHECKS); echo $$? > $(WHOLE)/recovery_checks.status
+
+whole-runs: final-checks eco-checks whole-eco2 view-checks-top view-checks-eco1 view-checks-eco2 recovery-checks
 
 WHOLE_RUNS := bank codec top eco1 eco2
-VIEW_STEPS := view_checks_top view_checks_eco1 view_checks_eco2
+VIEW_STEPS := view_checks_top view_checks_eco1 view_checks_eco2 recovery_checks
 
 signoff-verdict:
 	@status=0; \

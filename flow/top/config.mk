@@ -61,6 +61,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/after_global_place.tcl
 export SCOREBOARD_DENSITY = 50
+export SPARE_CELLS = 460
+export SPARE_REACH = 60
+export LONG_NET_LENGTH = 100
+export LONG_NET_LAYERS = M4-M7
 export PLACE_DENSITY = 0.60
 
 # the L2 ports meet the codec's pins straight below them
@@ -93,13 +97,23 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # of its own to take off the clock.
 export PRE_CTS_TCL =
 
-# The codec's clock pin moves to the tree's clock net whose arrival is about
-# 22 ps later at the slow corner, so that its mean register stands within
-# the clock skew check's 30 ps of the top's (flow/top/post_cts.tcl).
-export POST_CTS_TCL = $(FLOW_DIR)/top/post_cts.tcl
-export PARTITION_CLOCK_DELAY = u_codec/clk 22
-export PARTITION_CLOCK_REACH = 80
+# After routing, delay cells in front of each partition's clock pin bring
+# its registers' mean to the top's (flow/top/clock_balance.tcl), from the
+# mean clk arrival at the partition's registers from its pin, in ps at the
+# slow corner, as the partitions' own release runs give it
+# (clock_arrival_clk_func_SS_ns).
+export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
+export CLOCK_BALANCE_ROUNDS = 2
+export PARTITION_REGISTER_MEAN = u_bank0 212.5 u_bank1 212.5 u_bank2 212.5 u_bank3 212.5 u_codec 226.6
 
+
+# Hold at the top. The repair pads every end that meets hold by less than
+# its margin for coupling and variation; on layout T4 the ECO stage put
+# 2,025 buffers on 1,470 such ends where none failed, and the tree step
+# 2,503 on 1,886 ends within 10 ps. A margin just under zero ends the
+# padding, and the tree step keeps 5 ps for what routing takes away.
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN = -0.01
 
 # Three ECO rounds at the top, then a pass on slew and load limits alone:
 # the third round, chasing the last picoseconds of the setup margin, added

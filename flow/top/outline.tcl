@@ -12,6 +12,11 @@ if { [info exists ::env(TOOL_SETTINGS_TCL)] && $::env(TOOL_SETTINGS_TCL) != "" }
 }
 set units [$block getDbUnitsPerMicron]
 
+# The floorplan step's timing repair sizes and swaps cells before any later
+# step reads the cell restrictions, and on layout S2 it left 2,735 cells of
+# the barred xp family in the top's final netlist.
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc um2 { master } {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr { double([$master getWidth]) * [$master getHeight] / ($units * $units) }]

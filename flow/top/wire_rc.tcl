@@ -1,12 +1,11 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The partitions close M1 to M5 over most of the die, so the top's long
-# wires run in the north strip and over the partitions. Routed, its nets
-# longer than 60 um ran 19% on M2, 24% on M4 and 36% on M6 (the rest on the
-# vertical layers), about 22 ohm and 0.176 fF a micron, near twice the
-# resistance of M6 and M7 alone, which the estimate took before (record Top
-# closure runs, run C4).
-set_wire_rc -signal -resistance 2.20E-02 -capacitance 1.76E-01
-
-# clock wires as on M5, near a third of the platform's average
-set_wire_rc -clock -layer M5
+# The estimates foretell extraction from the platform's extraction rules,
+# layer by layer and for each net's own layers, through the layout tool's
+# setting that the make include names. Averaged values for every signal net
+# (22 ohm and 0.176 fF a micron, the layer mix of run C4) read the routed
+# top's worst setup path 233 ps too well on layout T2, and foretold to 7 ps
+# (record Top layout recovery).
+if { [info exists ::env(TOOL_ESTIMATE_TCL)] && $::env(TOOL_ESTIMATE_TCL) != "" } {
+  source $::env(TOOL_ESTIMATE_TCL)
+}
