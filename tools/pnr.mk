@@ -27,7 +27,7 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
 pnr_dir = $(PROJECT_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_dir,$(1))/results
-pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl $(CURDIR)/flow/$(1)/fastroute.tcl $(CURDIR)/tools/pnr_$(1).mk $(CURDIR)/tools/pnr_$(1).tcl) \
+pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard $(CURDIR)/flow/$(1)/wire_rc.tcl $(CURDIR)/flow/$(1)/fastroute.tcl $(CURDIR)/tools/pnr_$(1).mk $(CURDIR)/tools/pnr_$(1).tcl $(CURDIR)/tools/pnr_$(1)_*.tcl) \
 	$(if $(filter top,$(1)),,$(CURDIR)/flow/scripts/partition_wire_rc.tcl)
 
 orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -80,7 +80,7 @@ $(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_
 $(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pdn.tcl $(CURDIR)/flow/scripts/pdn_*.tcl),do-2_floorplan))
 $(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
-$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl $(CURDIR)/flow/$(1)/lift_density_limits.tcl)))
+$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/spare_cells.tcl $(CURDIR)/flow/$(1)/long_nets.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl $(CURDIR)/flow/$(1)/lift_density_limits.tcl)))
 $(eval $(call pnr_stage,$(1),3_4_place_resized,$(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/lift_density_limits.tcl),do-3_place.sdc))
 
@@ -91,7 +91,8 @@ $(eval $(call pnr_stage,$(1),3_6_place_repair_timing,$(call pnr_results,$(1))/3_
 # antenna repair and filler cells
 $(eval $(call pnr_stage,$(1),4_1_cts,$(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.sdc,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/sram_clocks_off.tcl $(CURDIR)/flow/scripts/post_cts.tcl $(wildcard $(CURDIR)/flow/$(1)/post_cts.tcl),do-4_cts))
 $(eval $(call pnr_stage,$(1),5_1_grt,$(call pnr_results,$(1))/4_1_cts.odb,$(CURDIR)/flow/route.mk))
-$(eval $(call pnr_stage,$(1),5_2_route,$(call pnr_results,$(1))/5_1_grt.odb,$(CURDIR)/flow/route.mk,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call pnr_stage,$(1),5_2_route,$(call pnr_results,$(1))/5_1_grt.odb,$(CURDIR)/flow/route.mk $(wildcard $(CURDIR)/flow/$(1)/clock_balance.tcl),do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(if $(wildcard $(CURDIR)/flow/$(1)/clock_balance.tcl),&& $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_balance.tcl RUN_LOG_NAME_STEM=5_4_clock_balance)))
 
 # the ECO stage on the routed database stands in for the flow's fill stage,
 # then the final database, DEF, netlist and parasitics

@@ -16,4 +16,5 @@
 # of the die; set_signoff_parts -noise_cures 0 in pnr_top.tcl turns these
 # cures off, and the database keeps it for every later step.
 top_PNR_VARS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 30 -may_skew 0 -useful_skew 0' \
-	TOOL_SETTINGS_TCL=$(CURDIR)/tools/pnr_top.tcl
+	TOOL_SETTINGS_TCL=$(CURDIR)/tools/pnr_top.tcl TOOL_LAYERS_TCL=$(CURDIR)/tools/pnr_top_layers.tcl \
+	TOOL_ESTIMATE_TCL=$(CURDIR)/tools/pnr_top_estimate.tcl TOOL_ROUTED_REPAIR_TCL=$(CURDIR)/tools/pnr_top_routed.tcl
