@@ -94,9 +94,13 @@ $(eval $(call pnr_stage,$(1),5_1_grt,$(call pnr_results,$(1))/4_1_cts.odb,$(CURD
 $(eval $(call pnr_stage,$(1),5_2_route,$(call pnr_results,$(1))/5_1_grt.odb,$(CURDIR)/flow/route.mk $(wildcard $(CURDIR)/flow/$(1)/clock_balance.tcl),do-5_3_fillcell do-5_route do-5_route.sdc \
 	$(if $(wildcard $(CURDIR)/flow/$(1)/clock_balance.tcl),&& $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_balance.tcl RUN_LOG_NAME_STEM=5_4_clock_balance)))
 
+# the clock balance after routing, where a level has one, rewrites its
+# routed database
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_2_route.odb ;
+
 # the ECO stage on the routed database stands in for the flow's fill stage,
 # then the final database, DEF, netlist and parasitics
-$(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb,$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/eco.tcl,\
+$(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb $(if $(wildcard $(CURDIR)/flow/$(1)/clock_balance.tcl),$(call pnr_results,$(1))/5_route.odb),$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/eco.tcl,\
 	&& $(call orfs,$(1)) do-6_final.sdc do-6_report,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_1_eco))
 
 $(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_1_fill.odb $($(1)_GDS_INPUTS)
