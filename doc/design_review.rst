@@ -182,3 +182,72 @@ Second reading
        has been tested, quads of that slot wait meanwhile, and the write
        completes only once every copy is updated.
      - run ``registers``
+
+Layout recovery of the top
+--------------------------
+
+The plan to lay the top out again for release 1.1 (record Top layout
+recovery) was read against the records of the earlier top runs. Rows LR1 to
+LR5 are its findings; where a row names a check that has not yet run on a
+layout of the new flow, that is said.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR1
+     - Each partition's clock pin balanced to its timing view's insertion
+       delay, which runs to its latest register, puts the codec's mean
+       register about 32 ps before the top's, past the 20 ps that the
+       release aims at.
+     - medium
+     - After routing, delay cells in front of each partition's clock pin
+       bring it to the top's register mean less the mean arrival at the
+       partition's own registers from its own sign-off run
+       (``flow/top/clock_balance.tcl``).
+     - the clock skew check in ``make signoff`` (not yet run on a layout of
+       the new flow); run T3 of the record reads the partitions' registers
+       -6.0 to +17.6 ps from the top's mean on the routed extraction
+   * - LR2
+     - A spare scan flop with every input tied stops the scan stitching,
+       or fails the scan and constrained checks.
+     - high
+     - Each spare flop takes clk and the scan enable branch of its nearest
+       register and is stitched into the clk chain like any register; only
+       its data input is tied.
+     - ``make check-spares-top`` (clock, scan enable and chain of each
+       spare flop); the scan shift simulation and the constrained check
+       are still to run on a layout with spares
+   * - LR3
+     - The ECO patch tool stops on a register missing from the new netlist
+       and sweeps away gates that drive nothing, so a revision would lose
+       the spare cells with no check failing.
+     - high
+     - The patch tool leaves ``spare_*`` cells out of its points and its
+       sweep, and the ECO layout step never picks a spare flop for a new
+       register's clock leaf or chain place.
+     - ``make check-spares-patch-case`` (the tool stops on the spare flop
+       without the rule), ``make check-spares-eco1`` and
+       ``check-spares-eco2``
+   * - LR4
+     - The hold buffers of the tree step protect the quad input registers,
+       whose miss comes from the latency's derate spread and not from skew,
+       so a fixed cap on hold buffers cannot be met by chain order.
+     - medium
+     - The target counts the quad inputs' buffers against a derived need
+       and halves the others; the padding of ends that already meet hold
+       is left out.
+     - the class count of ``make top-classes-top``; the derived count at
+       the quad input registers is not yet written
+   * - LR5
+     - The estimates take no layer since run C5, so a layer share cannot be
+       set against the estimate.
+     - low
+     - Each long net's resistance and capacitance a micron is compared
+       with what the estimate takes for it.
+     - ``make long-nets-top`` (``scripts/long_nets.py``) and its bad case

@@ -20,7 +20,7 @@ the release run of ``make signoff`` at commit ed6431b and kept read-only in
 - ``top/pnr/results/6_final.v`` and ``6_final.def``, and the instance lists
   of ``2_1_floorplan.odb``, ``3_6_place_repair_timing.odb``,
   ``4_1_cts.odb``, ``5_2_route.odb`` and ``6_1_fill.odb``, each written by
-  laypnr with ``scripts/dump_instances.tcl``;
+  the layout tool with ``scripts/dump_instances.tcl``;
 - ``eco1/pnr/results/6_final.{v,def}`` and ``eco2/pnr/results/6_final.{v,def}``;
 - the synthesised netlists ``top/synth/zsc_top.v``, ``eco1/synth/zsc_top.v``
   and ``eco2/synth/zsc_top.v``;
@@ -225,3 +225,178 @@ Bad cases
   instances with one INVxp33; the check reports that one cell and fails. It
   failed as it should. The case reads nothing from a build and is a step of
   ``make test``.
+
+Layout runs
+-----------
+
+Each run below laid the top out again from its frozen netlist with the
+partitions' views and GDS of release 1.0.1, through the ECO stage
+(``make route-top``, six to twelve threads). Tree-step figures are the
+layout's own, on its estimates; routed figures come from the extraction of
+the routed database before and after the ECO stage (``flow/scripts/eco.tcl``
+and ``flow/scripts/report_route.tcl``). No whole sign-off run was made on
+any of them.
+
+Common to every run: the dont-use list is read in the floorplan step
+before its timing repair (``flow/top/outline.tcl``), and 460 spare cells in
+23 groups are placed and fixed after the scoreboard's room is set
+(``flow/top/spare_cells.tcl``, every row point within 58.7 um of a group;
+the spare flops lengthen the clk chain from 5,900 to 5,923 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree step: setup WNS, hold buffers
+     - Routed before repair: setup / hold WNS
+     - After the ECO stage: setup WNS / TNS, hold, cells
+   * - L1
+     - estimates from the extraction rules, nets over 100 um (3,047) and
+       the clock trunk held to M6-M7
+     - -21.3 ps, 4,370
+     - detailed routing stopped with 180,273 violations, most of them
+       metal spacing and shorts on M6 over the north strip
+     - not reached
+   * - L2
+     - as L1, long nets held to M4-M7
+     - -55.2 ps, 2,411
+     - -78.3 / +1.2 ps
+     - -62.1 / -3,344 ps, +9.3 ps, 46,352
+   * - L3
+     - as L2, clock trunk not held
+     - -55.2 ps, 2,411
+     - -95.8 / +0.6 ps
+     - stopped in the ECO stage
+   * - E1 to E3
+     - a trunk of the top's own (root under the clk pin, spine along the
+       north strip, a tap a register stretch, a buffer over each partition
+       pin), balanced with delay cells at the tree step and again on the
+       routed extraction
+     - -66 to -102 ps, 2,041 to 2,591
+     - -103 to -122 ps; partition pins 322 to 367 ps, top registers
+       balanced within 16 ps at 535 to 579 ps
+     - stopped
+   * - L7
+     - release 1.0.1's flow with the dont-use list and the spare cells
+     - -43.6 ps, 4,184
+     - -160.3 / -10.5 ps
+     - stopped after 3,574 hold buffers in the ECO stage's first round
+   * - T1
+     - the tool's tree; the codec's clock pin move replaced by delay cells
+       in front of every partition's clock pin, set on the routed
+       extraction (``flow/top/clock_balance.tcl``)
+     - -44.0 ps, 2,936
+     - -182.0 / -10.4 ps
+     - -35.1 / -46 ps, +4.3 ps, 42,601
+   * - T2
+     - T1 with nets over 100 um (3,078) held to M4-M7
+     - -13.4 ps, 2,426
+     - -246.6 / -0.3 ps
+     - -23.7 / -2,068 ps, +10.1 ps, 43,098
+   * - T3
+     - T2 with estimates from the extraction rules
+     - -41.8 ps, 2,503
+     - -99.6 / +5.9 ps
+     - -32.3 / -1,041 ps, +10.1 ps, 47,270
+   * - T4
+     - T3 with the layout tool's routed repair after the balance
+     - -41.8 ps, 2,503
+     - -12.9 / +5.8 ps after the routed repair
+     - -10.4 / -41 ps, +10.1 ps, 47,314
+   * - T5
+     - T4 with hold margins of 5 ps at the tree step and just under zero
+       in the ECO stage (padding left out)
+     - -41.8 ps, 2,303
+     - -12.6 / +0.8 ps after the routed repair
+     - -8.5 / -17 ps, +0.7 ps, 47,890
+
+What the runs showed:
+
+- The estimates. On T2's tree-step database the averaged wire values read
+  the worst setup slack as -13.4 ps and the extraction rules as -240.4 ps;
+  routed, before any repair, it was -246.6 ps. On L2, with the rules in
+  every step, the tree step read -55.2 ps and the routed database
+  -78.3 ps. The rules are kept (``flow/top/wire_rc.tcl``). With them the
+  placement's repair sizes the repeaters for the wires the router lays,
+  and the top holds about 4,000 cells more than with the averaged values.
+- Long nets. Held to M6-M7, the 3,047 nets over 100 um could not be
+  routed (L1); held to M4-M7 they routed with no violation on every run.
+- The clock tree. The designed trunk of E1 to E3 was balanced to a few
+  picoseconds on the routed extraction, but its repeaters of 100 to 150 um
+  took 56 to 112 ps each at the slow corner, so the partitions' pins were
+  reached at 322 to 367 ps and the top's registers at 535 to 579 ps,
+  against 475 ps in release 1.0.1 (the partitions' own registers stand
+  212.5 to 226.6 ps behind their pins). A wide rule of 0.16 um on the
+  trunk (L6) extracted at 7.6 ohm a micron, no less than the trunk without
+  it. The trunk is therefore not in the flow; the tool's tree stands, and
+  its partition pins are balanced after routing. On T3 the five
+  partitions' registers end -6.0 to +17.6 ps from the top's register mean
+  of 468.3 ps (late slow arrival), inside the 20 ps that this release aims
+  at, with one or two BUFx4f in front of four pins (about 31 ps a cell).
+- Hold buffers. The layout tool pads ends that meet hold by less than the
+  margin: in T4's ECO stage no end failed hold, and 2,025 buffers went to
+  1,470 ends that met it narrowly (``RSZ-9495``).
+- Remaining misses. The sign-off command's slack and electrical checks
+  alone (``signoff run signoff/zsc_top.toml --only slack,electrical``) on
+  T5 read setup at the slow corner 20.2 ps short on 5 of 14,850 endpoints
+  and hold at the fast corner +3.0 ps. The worst path is the one that
+  limited L2: from the scoreboard in the hub to the west block's 128-bit
+  stencil wait counter and its carry chain::
+
+      fail setup/func/SS: -0.020213 ns (at least 0), u_scoreboard.stencil_wait_q[3]$_SDFF_PP0_/QN
+        to u_regfile.stencil_waits_q[127]$_SDFF_PP0_/D; 5 of 14850 endpoints miss, by 0.05752 ns in all
+
+  The electrical check finds two pins over the slew limit,
+  ``u_bank0/xq_tag[7:6]`` at 0.427 ns against 0.320 ns: the banks' constant
+  tag bits hang, through two BUFx3, on the net of the tie that the scan
+  output ``scan_out[10]`` had before its chain was stitched, which runs
+  across the die. Release 1.0.1 passed both checks.
+- Cells of the barred list. The floorplan step now reads the dont-use list,
+  and T5's final netlist holds 116 barred cells (HB1xp67, INVxp67 and
+  others), against 2,735: the post-route clock balance session ran the
+  layout tool's routed repair without the list, and reads it from T6 on.
+
+Not done in these runs: a whole sign-off run of any new layout, the cell
+and power classes of a new layout (they need a whole run's power), the
+designed trunk's closure, and the timing model and abstract of a new base.
+
+Status against the release's targets
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Status
+   * - 1, no barred cell
+     - fixed at its entry in the floorplan step and in the post-route
+       session; ``make check-dont-use-*`` in ``make signoff``, seen to fail
+       on its bad case; not yet seen passing on a new top
+   * - 2, 25% fewer added cells
+     - missed so far: 47,890 cells on T5 against 42,220 (release 1.0.1),
+       since the estimates from the extraction rules buffer long wires in
+       placement
+   * - 3, hold buffers
+     - open: 2,303 at the tree step of T5 and few in its ECO stage, against
+       4,005; the derived count at the quad input registers is not written
+   * - 4, own power 10% lower
+     - not measured on a new layout (needs a whole run)
+   * - 5, estimates that match routing
+     - met for the worst setup slack on T2's netlist (7 ps) and L2 (23 ps);
+       the long nets' resistance and capacitance a micron not yet measured
+       on a new layout; repair after routing still adds more than 500 cells
+   * - 6, designed clock tree
+     - the trunk of E1 to E3 missed on latency and is not in the flow;
+       partition pins are balanced on the routed extraction to their own
+       registers' mean
+   * - 7, no margin given away
+     - missed: T5 is 20.2 ps short of setup at sign-off
+   * - 8, spare cells
+     - in the flow, with their check and its bad case; 460 cells, every
+       row point within 58.7 um
+   * - 9, ECO revisions on the new base
+     - the patch tool's rule and its bad case are in; the revisions are
+       not yet signed off on a new base
+   * - 10, worst paths read again
+     - T5's worst setup path is named above; hold not yet read
