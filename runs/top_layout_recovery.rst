@@ -310,6 +310,11 @@ the spare flops lengthen the clk chain from 5,900 to 5,923 flops).
      - -41.8 ps, 2,303
      - -12.6 / +0.8 ps after the routed repair
      - -8.5 / -17 ps, +0.7 ps, 47,890
+   * - T6
+     - T5 with the dont-use list read in the post-route session
+     - -41.8 ps, 2,303
+     - -37.3 / +0.6 ps after the routed repair
+     - -37.4 / -1,331 ps, +2.2 ps, 44,903
 
 What the runs showed:
 
@@ -355,7 +360,17 @@ What the runs showed:
 - Cells of the barred list. The floorplan step now reads the dont-use list,
   and T5's final netlist holds 116 barred cells (HB1xp67, INVxp67 and
   others), against 2,735: the post-route clock balance session ran the
-  layout tool's routed repair without the list, and reads it from T6 on.
+  layout tool's routed repair without the list, and reads it from T6
+  on. T6's final netlist holds none (``make check-dont-use-top``), and its
+  spare cells pass their check. Without the barred cells the routed repair
+  ends at -37.3 ps where T5's ended at -12.6 ps, so T6, the layout that the
+  committed flow builds, misses setup by more than T5. Its hold buffers
+  are 2,303 from the tree step and 2 from the ECO stage, 2,305 against
+  4,005 in release 1.0.1.
+- The ECO revisions. On T5's base the patch tool passed the 460 spare
+  cells through in both revisions, ECO 1 added 31 cells and ECO 2 38, as
+  in release 1.0.1, and ``make check-spares-eco1`` and ``check-spares-eco2``
+  passed (every group present, every row point within 58.7 um).
 
 Not done in these runs: a whole sign-off run of any new layout, the cell
 and power classes of a new layout (they need a whole run's power), the
@@ -372,14 +387,15 @@ Status against the release's targets
    * - 1, no barred cell
      - fixed at its entry in the floorplan step and in the post-route
        session; ``make check-dont-use-*`` in ``make signoff``, seen to fail
-       on its bad case; not yet seen passing on a new top
+       on its bad case; T6's top holds none (revisions not yet checked)
    * - 2, 25% fewer added cells
-     - missed so far: 47,890 cells on T5 against 42,220 (release 1.0.1),
+     - missed so far: 44,903 cells on T6 against 42,220 (release 1.0.1),
        since the estimates from the extraction rules buffer long wires in
        placement
    * - 3, hold buffers
-     - open: 2,303 at the tree step of T5 and few in its ECO stage, against
-       4,005; the derived count at the quad input registers is not written
+     - open: 2,305 on T6 (2,303 at the tree step), against 4,005; not yet
+       split by endpoint on a new layout, and the derived count at the quad
+       input registers is not written
    * - 4, own power 10% lower
      - not measured on a new layout (needs a whole run)
    * - 5, estimates that match routing
@@ -391,12 +407,13 @@ Status against the release's targets
        partition pins are balanced on the routed extraction to their own
        registers' mean
    * - 7, no margin given away
-     - missed: T5 is 20.2 ps short of setup at sign-off
+     - missed: T5 is 20.2 ps short of setup at sign-off, T6 37.4 ps short
+       in the flow's own extraction
    * - 8, spare cells
      - in the flow, with their check and its bad case; 460 cells, every
        row point within 58.7 um
    * - 9, ECO revisions on the new base
-     - the patch tool's rule and its bad case are in; the revisions are
-       not yet signed off on a new base
+     - the patch tool's rule and its bad case are in; on T5's base ECO 1
+       added 31 cells and ECO 2 38 with every spare kept; not signed off
    * - 10, worst paths read again
      - T5's worst setup path is named above; hold not yet read
