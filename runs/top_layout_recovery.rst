@@ -367,10 +367,13 @@ What the runs showed:
   committed flow builds, misses setup by more than T5. Its hold buffers
   are 2,303 from the tree step and 2 from the ECO stage, 2,305 against
   4,005 in release 1.0.1.
-- The ECO revisions. On T5's base the patch tool passed the 460 spare
-  cells through in both revisions, ECO 1 added 31 cells and ECO 2 38, as
-  in release 1.0.1, and ``make check-spares-eco1`` and ``check-spares-eco2``
-  passed (every group present, every row point within 58.7 um).
+- The ECO revisions. On T5's base and again on T6's, ``make eco2`` built
+  both revisions by their scripts: the patch tool passed the 460 spare cells
+  through in both, ECO 1 added 31 cells and ECO 2 38, as in release 1.0.1,
+  and on T6's base ``make check-spares-eco1``, ``check-spares-eco2``,
+  ``check-dont-use-eco1`` and ``check-dont-use-eco2`` passed (every group
+  present, every row point within 58.7 um, no barred cell). Neither
+  revision was timed by the sign-off command.
 
 Not done in these runs: a whole sign-off run of any new layout, the cell
 and power classes of a new layout (they need a whole run's power), the
@@ -387,7 +390,7 @@ Status against the release's targets
    * - 1, no barred cell
      - fixed at its entry in the floorplan step and in the post-route
        session; ``make check-dont-use-*`` in ``make signoff``, seen to fail
-       on its bad case; T6's top holds none (revisions not yet checked)
+       on its bad case; T6's top and both revisions on it hold none
    * - 2, 25% fewer added cells
      - missed so far: 44,903 cells on T6 against 42,220 (release 1.0.1),
        since the estimates from the extraction rules buffer long wires in
@@ -413,7 +416,7 @@ Status against the release's targets
      - in the flow, with their check and its bad case; 460 cells, every
        row point within 58.7 um
    * - 9, ECO revisions on the new base
-     - the patch tool's rule and its bad case are in; on T5's base ECO 1
+     - the patch tool's rule and its bad case are in; on T6's base ECO 1
        added 31 cells and ECO 2 38 with every spare kept; not signed off
    * - 10, worst paths read again
      - T5's worst setup path is named above; hold not yet read
