@@ -235,7 +235,10 @@ partitions' views and GDS of release 1.0.1, through the ECO stage
 layout's own, on its estimates; routed figures come from the extraction of
 the routed database before and after the ECO stage (``flow/scripts/eco.tcl``
 and ``flow/scripts/report_route.tcl``). No whole sign-off run was made on
-any of them.
+any of them. T5 was built with the flow of commit ``87f7c37`` and T6 with
+that of ``4cce9b5``; L1 to T4 were working states between ``f8463ce`` and
+``87f7c37``, each described by its row, and are not rebuilt by any
+commit.
 
 Common to every run: the dont-use list is read in the floorplan step
 before its timing repair (``flow/top/outline.tcl``), and 460 spare cells in
