@@ -2,6 +2,7 @@ set here [file dirname [info script]]
 source $here/scoreboard_room.tcl
 source $here/spare_cells.tcl
 source $here/../scripts/scan_stitch.tcl
+source $here/partition_ties.tcl
 
 # The density limits of the strips and of the scoreboard's room serve the
 # global placement alone, so they are lifted as soon as it and the

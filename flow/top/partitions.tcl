@@ -118,6 +118,19 @@ set west [lindex [pin_span u_codec wb_data*] 0]
 set east [lindex [pin_span u_bank2 wb_data*] 0]
 hold_group writeback $::env(WRITEBACK_GROUP) $west $east
 
+# The registers that feed the register file's counters (the banks' event
+# stage and the scoreboard's stencil waits) stand in a band of the north
+# strip at its west end, above the register file. Each counter adds its
+# event bit through a ripple carry of 24 gates (about 630 ps at the slow
+# corner), and where the placement left these registers between the banks
+# and the register file, up to 494 um from it, the wire came on top of
+# that carry (run U1 of the record Top layout recovery: u_event_stage.q[10]
+# to u_regfile.hits_q[95], 8.8 ps short at sign-off). Here the wire lies
+# in the stage before, from the banks' pins, which has no logic.
+set counter_west [$core xMin]
+set counter_east [expr { $counter_west + round($::env(COUNTER_EVENT_SPAN) * $units) }]
+hold_group counter_event $::env(COUNTER_EVENT_GROUP) $counter_west $counter_east
+
 # The strips above and below the partitions keep rows for repeaters next to
 # the partitions' pins, but a low density limit through global placement
 # keeps the hub's logic from thinning out along them. The writeback
