@@ -1,6 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
+# Runs repeat exactly at a fixed thread count. The partitions keep the count
+# of their release 1.0.1 layouts, and the top that of run U2 of the record
+# Top layout recovery.
 PNR_THREADS ?= 6
+top_PNR_THREADS ?= 8
 PROJECT_BUILD ?= $(CURDIR)/build
 IMAGE_EXE ?= /usr/local/bin/openroad
 IMAGE_RESOLUTION ?= 0.1
@@ -32,7 +36,7 @@ pnr_settings = $(CURDIR)/flow/common.mk $(CURDIR)/flow/$(1)/config.mk $(wildcard
 
 orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(or $($(1)_PNR_THREADS),$(PNR_THREADS)) \
 	PROJECT_BUILD=$(PROJECT_BUILD) \
 	SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
 	RESULTS_DIR=$(call pnr_results,$(1)) LOG_DIR=$(call pnr_dir,$(1))/logs \
@@ -80,7 +84,7 @@ $(eval $(call pnr_stage,$(1),2_3_floorplan_tapcell,$(call pnr_results,$(1))/2_2_
 $(eval $(call pnr_stage,$(1),2_4_floorplan_pdn,$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb $(call pnr_results,$(1))/2_1_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pdn.tcl $(CURDIR)/flow/scripts/pdn_*.tcl),do-2_floorplan))
 $(eval $(call pnr_stage,$(1),3_1_place_gp_skip_io,$(call pnr_results,$(1))/2_4_floorplan_pdn.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_2_place_iop,$(call pnr_results,$(1))/3_1_place_gp_skip_io.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/pins.tcl)))
-$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/spare_cells.tcl $(CURDIR)/flow/$(1)/long_nets.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl $(CURDIR)/flow/$(1)/lift_density_limits.tcl)))
+$(eval $(call pnr_stage,$(1),3_3_place_gp,$(call pnr_results,$(1))/3_2_place_iop.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(CURDIR)/flow/scripts/scan_stitch.tcl $(wildcard $(CURDIR)/flow/$(1)/scoreboard_room.tcl $(CURDIR)/flow/$(1)/spare_cells.tcl $(CURDIR)/flow/$(1)/partition_ties.tcl $(CURDIR)/flow/$(1)/long_nets.tcl $(CURDIR)/flow/$(1)/after_global_place.tcl $(CURDIR)/flow/$(1)/lift_density_limits.tcl)))
 $(eval $(call pnr_stage,$(1),3_4_place_resized,$(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/2_floorplan.sdc))
 $(eval $(call pnr_stage,$(1),3_5_place_dp,$(call pnr_results,$(1))/3_4_place_resized.odb $(call pnr_results,$(1))/2_floorplan.sdc,$(wildcard $(CURDIR)/flow/$(1)/lift_density_limits.tcl),do-3_place.sdc))
 
