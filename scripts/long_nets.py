@@ -7,6 +7,7 @@ import re
 import sys
 
 SIGNAL_USES = {"SIGNAL", "SCAN", "RESET", "TIEOFF"}
+TIE_MASTER = re.compile(r"^TIE(HI|LO)")
 PATH_OPTIONS = {"TAPER": 0, "TAPERRULE": 1, "STYLE": 1, "MASK": 1}
 NET_OPTIONS = {"SOURCE": 1, "WEIGHT": 1, "NONDEFAULTRULE": 1, "ORIGINAL": 1, "PATTERN": 1,
                "ESTCAP": 1, "FIXEDBUMP": 0}
@@ -74,8 +75,11 @@ def read_def(path):
         use = "SIGNAL"
         layers = {}
         position = 2
+        instances = []
         while tokens[position] == "(":
             close = tokens.index(")", position)
+            if close - position == 3 and tokens[position + 1] != "PIN":
+                instances.append(plain(tokens[position + 1]))
             position = close + 1
         while tokens[position] != ";":
             if tokens[position] != "+":
@@ -94,12 +98,35 @@ def read_def(path):
                     position += 1
             else:
                 raise ParseError("%s: net %s: unparsed option + %s" % (where, name, key))
-        nets[unique_key(keys, name, path)] = {"name": name, "use": use, "layers": layers}
+        nets[unique_key(keys, name, path)] = {"name": name, "use": use, "layers": layers, "instances": instances}
     if not units.get("dbu"):
         raise ParseError("%s: no UNITS DISTANCE MICRONS" % path)
     for net in nets.values():
         net["layers"] = {layer: length / units["dbu"] for layer, length in net["layers"].items()}
     return nets
+
+
+def read_components(path):
+    """Master of each placed instance, from the DEF's COMPONENTS section."""
+    masters = {}
+    in_components = False
+    statement = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not in_components:
+                if words[:1] == ["COMPONENTS"]:
+                    in_components = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                return masters
+            statement += words
+            if statement and statement[-1] == ";":
+                if statement[0] != "-" or len(statement) < 3:
+                    raise ParseError("%s:%d: unparsed component: %s" % (path, number, " ".join(statement[:4])))
+                masters[plain(statement[1])] = statement[2]
+                statement = []
+    raise ParseError("%s: no COMPONENTS section closed by END COMPONENTS" % path)
 
 
 def read_wiring(tokens, position, layers, where, name):
@@ -242,13 +269,25 @@ def main():
 
     try:
         routed = read_def(args.def_file)
+        masters = read_components(args.def_file)
         estimate = read_spef(args.estimate)
         extracted = read_spef(args.extracted)
     except ParseError as error:
         sys.exit("error: %s" % error)
 
-    long_nets = [key for key, net in routed.items()
-                 if net["use"] in SIGNAL_USES and sum(net["layers"].values()) > args.min_length]
+    long_nets = []
+    constant_nets = []
+    for key, net in routed.items():
+        if net["use"] not in SIGNAL_USES or sum(net["layers"].values()) <= args.min_length:
+            continue
+        unknown = [instance for instance in net["instances"] if instance not in masters]
+        if unknown:
+            sys.exit("error: net %s: instance %s not among the DEF's components" % (net["name"], unknown[0]))
+        # a tie cell's net switches never, so the estimate carries no wire for it
+        if any(TIE_MASTER.match(masters[instance]) for instance in net["instances"]):
+            constant_nets.append(net["name"])
+        else:
+            long_nets.append(key)
     missing = []
     for label, spef in (("estimate", estimate), ("extraction", extracted)):
         absent = sorted(routed[key]["name"] for key in long_nets if key not in spef)
@@ -301,6 +340,8 @@ def main():
             "extracted SPEF   %s" % args.extracted, "",
             "Signal nets routed over %g um: %d, %.1f um in all (%.1f um a net on average)."
             % (args.min_length, len(rows), total, total / len(rows)),
+            "Nets of tie cells over %g um, left out since no estimate carries them: %d%s."
+            % (args.min_length, len(constant_nets), (" (" + ", ".join(sorted(constant_nets)[:10]) + ")") if constant_nets else ""),
             "R and C a micron are each SPEF's totals of the net over its routed length, so a ratio",
             "(estimate over extraction) is the ratio of the totals. Extracted C holds ground and",
             "coupling capacitance, and R every resistor of the net, vias and pin access among them.", "",
