@@ -59,6 +59,7 @@ export PIN_SIDES = quad_*:north result_*:north clk:north rst_n:north l2_*:south 
 export PIPE_PINS = 1
 export PIPE_PIN_TRACKS = 2
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
+export WEST_PINS = $(FLOW_DIR)/top/west_pins.txt
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/after_global_place.tcl

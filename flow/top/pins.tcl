@@ -1,7 +1,7 @@
 # quad and result pins on the north edge in pipe order around the hub; clk
 # and rst_n at the middle of the north edge; the L2 pins on the south
 # edge under the codec pins they feed; AHB-Lite, fabric clock and reset and
-# scan on the west edge
+# scan on the west edge, from release 1.0.1's abstract
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -105,12 +105,37 @@ if { $unmatched } {
   utl::error FLW 907 "$unmatched L2 ports reach no codec pin"
 }
 
-# the rest on the west edge, placed by the pin placer
-set west_ports {}
+# The rest stand on the west edge where release 1.0.1 placed them, since the
+# chip places copies from that abstract. The pin placer had put them after
+# the first global placement, so a new placement moved them.
+set west_table [open $::env(WEST_PINS)]
+set west_pins [dict create]
+foreach line [split [read $west_table] \n] {
+  if { $line == "" || [string index $line 0] == "#" } {
+    continue
+  }
+  lassign $line name layer x y width height
+  dict set west_pins $name [list $layer $x $y $width $height]
+}
+close $west_table
+
+set placed 0
 foreach port [get_ports *] {
   set name [get_name $port]
-  if { ![string match quad_* $name] && ![string match result_* $name] && ![string match l2_* $name] && $name != "clk" && $name != "rst_n" } {
-    lappend west_ports $port
+  if { [string match quad_* $name] || [string match result_* $name] || [string match l2_* $name] || $name == "clk" || $name == "rst_n" } {
+    continue
   }
+  if { [[$block findBTerm $name] getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { ![dict exists $west_pins $name] } {
+    utl::error FLW 908 "port $name has no place on the west edge in $::env(WEST_PINS)"
+  }
+  lassign [dict get $west_pins $name] layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
+if { $placed != [dict size $west_pins] } {
+  utl::error FLW 909 "[dict size $west_pins] west pins listed, $placed ports placed"
+}
+utl::info FLW 910 "$placed pins on the west edge as release 1.0.1 placed them"
