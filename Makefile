@@ -42,6 +42,7 @@ all: synth
 
 include $(sort $(wildcard tools/*.mk))
 include scripts/spares.mk
+include scripts/abstract_release.mk
 
 # synthesis and its threshold mix
 define synth_targets
@@ -180,10 +181,17 @@ RECOVERY_CHECKS := $(addprefix check-dont-use-,$(LEVELS) $(ECO_LEVELS)) check-do
 recovery-checks: $(if $(WHOLE_CHAIN),view-checks-eco2)
 	-$(MAKE) -k $(RECOVERY_CHECKS); echo $$? > $(WHOLE)/recovery_checks.status
 
-whole-runs: final-checks eco-checks whole-eco2 view-checks-top view-checks-eco1 view-checks-eco2 recovery-checks
+# the top's abstract of each revision against release 1.0.1's, rebuilt from its commit,
+# where only obstructions may differ; the rebuild runs beside the layouts
+.PHONY: abstract-release-checks
+abstract-release-checks: $(RELEASE_ABSTRACT) $(if $(WHOLE_CHAIN),recovery-checks)
+	-$(MAKE) -k $(ABSTRACT_RELEASE_STEPS); echo $$? > $(WHOLE)/abstract_release.status
+
+whole-runs: final-checks eco-checks whole-eco2 view-checks-top view-checks-eco1 view-checks-eco2 recovery-checks \
+	abstract-release-checks
 
 WHOLE_RUNS := bank codec top eco1 eco2
-VIEW_STEPS := view_checks_top view_checks_eco1 view_checks_eco2 recovery_checks
+VIEW_STEPS := view_checks_top view_checks_eco1 view_checks_eco2 recovery_checks abstract_release
 
 signoff-verdict:
 	@status=0; \
