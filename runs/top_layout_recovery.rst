@@ -318,6 +318,23 @@ the spare flops lengthen the clk chain from 5,900 to 5,923 flops).
      - -41.8 ps, 2,303
      - -37.3 / +0.6 ps after the routed repair
      - -37.4 / -1,331 ps, +2.2 ps, 44,903
+   * - U1
+     - T6 with speed priced higher in every repair (20 % of cell area for
+       1 % of the period, against 1.2 %), a tie cell at each partition's
+       constant pins, and routed repair rounds kept for any gain
+     - -2.2 ps, 3,044
+     - +1.0 / +0.3 ps after the routed repair
+     - +1.4 / 0 ps, +0.3 ps, 46,760
+   * - U2
+     - U1 with the counter event registers held above the register file
+     - +15.1 ps, 3,047
+     - +27.2 / +0.2 ps after the routed repair
+     - +24.8 / 0 ps, +4.4 ps, 45,712
+   * - U3
+     - U2 with the west edge's 113 pins at release 1.0.1's places
+     - +16.8 ps, 3,529
+     - +26.1 / +0.4 ps after the routed repair
+     - +11.1 / 0 ps, +0.4 ps, 47,724
 
 What the runs showed:
 
@@ -378,12 +395,55 @@ What the runs showed:
   present, every row point within 58.7 um, no barred cell). Neither
   revision was timed by the sign-off command.
 
+- The repairs' price of speed. On T6 every repair stopped with the die far
+  from full (``RSZ-9933``), and the late paths were left with repeater
+  chains of one-drive inverters: ``u_fill_bus.data_q[104]`` to
+  ``u_bank0/fill_data[104]`` ran 300 um in 540 ps of cells, 2.3 ns a
+  millimetre where the best wires take 0.34. With speed priced at 20 % of
+  cell area for 1 % of the period (``tools/pnr_top.tcl``) the flow's slow
+  setup went from -37.4 to +1.4 ps (U1), and sign-off's slack check read
+  -8.8 ps on 2 endpoints, the worst ``u_event_stage.q[10]`` to
+  ``u_regfile.hits_q[95]``. U1's electrical check passed: the banks'
+  constant tag bits now have a tie cell beside each bank's pins
+  (``flow/top/partition_ties.tcl``).
+- The counters. Each register-file counter adds its event bit through a
+  ripple carry of 24 gates (about 630 ps at the slow corner); the placement
+  left the event stage up to 494 um from the counters, so that wire came
+  on top of the carry. In U2 the event stage and the scoreboard's stencil
+  wait registers stand in a band of the north strip above the register
+  file (``COUNTER_EVENT_GROUP``), and the wire lies in the stage before,
+  from the banks' pins, which has no logic. Sign-off's slack, electrical
+  and clocks checks passed on U2 (``--only slack,electrical,clocks``):
+  setup +24.4 ps, hold +4.5 ps.
+- The west pins. The pin placer set the AHB-Lite, fabric clock and reset
+  and scan pins on the west edge after the first global placement, so the
+  new placements had moved 107 of them by up to 27 um from release
+  1.0.1's abstract (``scripts/compare_abstract.py`` against the routed
+  DEF). From U3 on, the pin step places them from a table generated from
+  that abstract (``flow/top/west_pins.txt``), and U3's abstract is release
+  1.0.1's byte for byte. The new placement moved the worst setup path to
+  the quad input ``quad_valid`` into ``u_slot_usage.count_q`` (+11.1 ps in
+  the flow). Sign-off's slack and electrical checks passed on U3: setup
+  +14.8 ps, hold +1.4 ps.
+- The thread count. The top's layout repeats exactly at a fixed thread
+  count: U2 laid out again at 8 threads gave the same figures. The top is
+  pinned at 8 threads and the partitions stay at their release's 6
+  (``tools/pnr.mk``).
+- A try with the layout tool's effort raised through the flow's
+  environment changed nothing (its placement and tree-step tables were the
+  same as U1's), since the flow's steps do not pass that setting on; it is
+  not a run of this table.
+
 Not done in these runs: a whole sign-off run of any new layout, the cell
 and power classes of a new layout (they need a whole run's power), the
 designed trunk's closure, and the timing model and abstract of a new base.
 
 Status against the release's targets
 ------------------------------------
+
+Figures are U3's (the layout of commit ``f26e529`` on), from the flow's
+report and sign-off's slack and electrical checks, unless a row names the
+whole run.
 
 .. list-table::
    :header-rows: 1
@@ -393,33 +453,47 @@ Status against the release's targets
    * - 1, no barred cell
      - fixed at its entry in the floorplan step and in the post-route
        session; ``make check-dont-use-*`` in ``make signoff``, seen to fail
-       on its bad case; T6's top and both revisions on it hold none
+       on its bad case
    * - 2, 25% fewer added cells
-     - missed so far: 44,903 cells on T6 against 42,220 (release 1.0.1),
-       since the estimates from the extraction rules buffer long wires in
-       placement
+     - missed: 47,724 cells on U3 against 42,220 (release 1.0.1). The
+       estimates from the extraction rules (T3 on) and the higher price of
+       speed (U1 on) each added repeaters and hold buffers; the runs that
+       had fewer cells missed setup
    * - 3, hold buffers
-     - open: 2,305 on T6 (2,303 at the tree step), against 4,005; not yet
-       split by endpoint on a new layout, and the derived count at the quad
-       input registers is not written
+     - missed: 3,529 from the tree step on U3 against 4,005 in all for
+       release 1.0.1, so the share outside the quad inputs is not halved;
+       the derived count at the quad input registers is not written
    * - 4, own power 10% lower
-     - not measured on a new layout (needs a whole run)
+     - measured by the whole run of ``make signoff`` (section Whole runs)
    * - 5, estimates that match routing
-     - met for the worst setup slack on T2's netlist (7 ps) and L2 (23 ps);
-       the long nets' resistance and capacitance a micron not yet measured
-       on a new layout; repair after routing still adds more than 500 cells
+     - the worst setup slack after the tree step and after routing, before
+       repair, lie within 30 ps on T2 and L2 (not read on the U runs); on
+       U2 the long nets' estimated
+       resistance was 0.70 of the extracted (11 % of them within 10 %) and
+       their capacitance 0.94 (44 % within 10 %), so the per-net target is
+       missed
    * - 6, designed clock tree
-     - the trunk of E1 to E3 missed on latency and is not in the flow;
-       partition pins are balanced on the routed extraction to their own
-       registers' mean
+     - missed: the trunk of E1 to E3 missed on latency and is not in the
+       flow; U3's partition pins are balanced to within -10.1 to +12.0 ps
+       of the top's register mean at the slow corner, but that mean is
+       528.0 ps against 475 ps in release 1.0.1
    * - 7, no margin given away
-     - missed: T5 is 20.2 ps short of setup at sign-off, T6 37.4 ps short
-       in the flow's own extraction
+     - missed: sign-off setup +14.8 ps and hold +1.4 ps on U3 (slack
+       check), against +23.3 and +9.7 ps in release 1.0.1; U2, with the
+       west pins where the placer put them, read +24.4 and +4.5 ps
    * - 8, spare cells
      - in the flow, with their check and its bad case; 460 cells, every
        row point within 58.7 um
    * - 9, ECO revisions on the new base
-     - the patch tool's rule and its bad case are in; on T6's base ECO 1
-       added 31 cells and ECO 2 38 with every spare kept; not signed off
+     - rebuilt by their scripts in ``make signoff`` (section Whole runs)
    * - 10, worst paths read again
-     - T5's worst setup path is named above; hold not yet read
+     - U3's worst setup path is release 1.0.1's: the input ``quad_valid``
+       into ``u_slot_usage.count_q`` (+11.1 ps in the flow, 78.8 ps of
+       it lost to the latency's derates at the reference pin); hold in the
+       whole run
+   * - abstract kept
+     - U3's abstract is release 1.0.1's byte for byte; ``make
+       abstract-release-top`` (and ``-eco1``, ``-eco2``) compares every pin
+       and the outline with release 1.0.1's abstract rebuilt from its
+       commit by ``make release-1.0.1-abstract`` (which gave the documented
+       checksum), with bad cases for a moved pin and a wrong reference
