@@ -434,9 +434,84 @@ What the runs showed:
   same as U1's), since the flow's steps do not pass that setting on; it is
   not a run of this table.
 
-Not done in these runs: a whole sign-off run of any new layout, the cell
+Not done in these runs (U3's whole run stands in section Whole runs): a whole sign-off run of L1 to U2, the cell
 and power classes of a new layout (they need a whole run's power), the
 designed trunk's closure, and the timing model and abstract of a new base.
+
+Whole runs
+----------
+
+.. image:: top_route_u3.png
+   :alt: routed top of layout U3, west at the left
+
+The picture is U3's routed top, drawn by ``make
+build/top/pnr/top_route.png IMAGE_RESOLUTION=0.5`` (with the build
+folder's full path) from the database that the whole runs read.
+
+``make signoff SIGNOFF_CORES=12`` was started at commit ``0164814`` on the
+partitions of release 1.0.1 and layout U3 of the top, with the ECO
+revisions rebuilt by their scripts on it. Its whole runs are recorded
+runs, which write ``runs/signoff.csv``; excerpts stand in
+``runs/signoff/recorded_1.1/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup / hold
+     - Power
+   * - bank
+     - SIGNOFF PASS, 27 passed
+     - as release 1.0.1
+     - as release 1.0.1
+   * - codec
+     - SIGNOFF PASS, 27 passed
+     - as release 1.0.1
+     - as release 1.0.1
+   * - top (U3)
+     - SIGNOFF PASS, 29 passed
+     - +14.8 / +1.4 ps (release 1.0.1: +23.3 / +9.7)
+     - 175.61 mW (release 1.0.1: 175.50)
+
+The top's own cells and power by class (``make top-classes-top`` on the
+whole run), against release 1.0.1's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0.1
+     - U3
+   * - own logic, cells
+     - 46,503
+     - 47,724
+   * - hold buffers at quad input registers
+     - 2,940
+     - 2,999
+   * - hold buffers at scan inputs and elsewhere
+     - 1,065
+     - 523
+   * - repeaters and repair cells
+     - 15,326
+     - 16,597
+   * - barred cells
+     - 2,735
+     - 0
+   * - spare cells
+     - 0
+     - 437 (with 23 tie cells counted among tap and tie cells)
+   * - own power (internal, switching, leakage), mW
+     - 13.43 (9.12, 4.15, 0.17)
+     - 13.54 (9.21, 4.25, 0.08)
+   * - clock tree power, mW
+     - 3.74
+     - 4.00
+
+Leakage fell from 0.17 to 0.08 mW; the cause was not read. Clock power
+rose with the latency (the top's register mean 528.0 ps against 475 ps). The hold
+buffers outside the quad inputs are halved (523 against 1,065); at the
+quad inputs they are 2,999, 59 more than release 1.0.1's.
 
 Status against the release's targets
 ------------------------------------
@@ -460,11 +535,13 @@ whole run.
        speed (U1 on) each added repeaters and hold buffers; the runs that
        had fewer cells missed setup
    * - 3, hold buffers
-     - missed: 3,529 from the tree step on U3 against 4,005 in all for
-       release 1.0.1, so the share outside the quad inputs is not halved;
-       the derived count at the quad input registers is not written
+     - partly met: outside the quad input registers 523 on U3 against
+       1,065 (halved); at the quad inputs 2,999 against 2,940, so above
+       release 1.0.1's; the derived count at the quad input registers is
+       not written
    * - 4, own power 10% lower
-     - measured by the whole run of ``make signoff`` (section Whole runs)
+     - missed: 13.54 mW on U3 against 13.43 mW, and the whole run's
+       power_mw 175.61 against the bound of 175.5 mW
    * - 5, estimates that match routing
      - the worst setup slack after the tree step and after routing, before
        repair, lie within 30 ps on T2 and L2 (not read on the U runs); on
@@ -478,8 +555,8 @@ whole run.
        of the top's register mean at the slow corner, but that mean is
        528.0 ps against 475 ps in release 1.0.1
    * - 7, no margin given away
-     - missed: sign-off setup +14.8 ps and hold +1.4 ps on U3 (slack
-       check), against +23.3 and +9.7 ps in release 1.0.1; U2, with the
+     - missed: sign-off setup +14.8 ps and hold +1.4 ps on U3 (whole
+       run, SIGNOFF PASS), against +23.3 and +9.7 ps in release 1.0.1; U2, with the
        west pins where the placer put them, read +24.4 and +4.5 ps
    * - 8, spare cells
      - in the flow, with their check and its bad case; 460 cells, every
