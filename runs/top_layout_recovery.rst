@@ -513,6 +513,19 @@ rose with the latency (the top's register mean 528.0 ps against 475 ps). The hol
 buffers outside the quad inputs are halved (523 against 1,065); at the
 quad inputs they are 2,999, 59 more than release 1.0.1's.
 
+Weaknesses found and left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The placement report (``make place-top``) fails on U3: the spare cells
+  and the partitions' tie cells, which are made after global placement,
+  have unconnected supply pins in ``3_6_place_repair_timing.odb``. The
+  later steps' ``global_connect`` joins them, and the whole run's LVS
+  passed, but the scripts that make them do not connect them.
+- The flow reads U3's slow setup as +11.1 ps after the ECO stage, where
+  the routed repair before it ended at +26.1 ps; the cause was not read.
+- ``set_signoff_aim`` read U1 at -549.9 ps, far from the sign-off
+  command's -8.8 ps, and is not used.
+
 Status against the release's targets
 ------------------------------------
 
