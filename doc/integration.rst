@@ -519,7 +519,13 @@ abstracts and shells are the base's byte for byte:
      - ``7ce2b3bb085c7b34a2c8066a9e51be6d0cb5a07915bfccaf208681f445f6c291``
 
 The abstract's first line names the version of the layout tool that wrote
-it, so a rebuild with another version changes its checksum. The revisions' timing models and stand-alone
+it, so a rebuild with another version changes its checksum. A later layout
+of the top is held to this abstract by ``make abstract-release-top``
+(``-eco1``, ``-eco2``): every pin's direction, use and shapes and the
+macro's class, origin and size must be equal, only obstructions may
+differ, and the reference must have the checksum above. ``make
+release-1.0.1-abstract`` rebuilds that reference from commit ``ed6431b``
+in a tree of its own. The revisions' timing models and stand-alone
 constraints differ in the figures, and a chip must take those of the
 revision that it builds.
 
