@@ -34,36 +34,36 @@ zsc_codec,wire_length_um,427391
 zsc_top,bench_bank_quads_per_cycle,1
 zsc_top,bench_hit_latency_cycles,8
 zsc_top,bench_shared_bank_quads_per_cycle,1
-zsc_top,cell_area_um2,5619.35
+zsc_top,cell_area_um2,5607.72
 zsc_top,core_area_um2,126150
 zsc_top,die_area_um2,127177
 zsc_top,excepted_endpoints,3542
 zsc_top,exceptions,28
-zsc_top,hold_slack_ns,0.009681
+zsc_top,hold_slack_ns,0.001387
 zsc_top,max_delays_ns,1
 zsc_top,period_ns,1
-zsc_top,power_mw,175.503
-zsc_top,setup_slack_ns,0.023312
+zsc_top,power_mw,175.606
+zsc_top,setup_slack_ns,0.014789
 zsc_top,synth_cells,23029
-zsc_top,timed_endpoints,31162
-zsc_top,wire_length_um,1.07958e+06
+zsc_top,timed_endpoints,31208
+zsc_top,wire_length_um,1.05687e+06
 zsc_top-eco1,bench_bank_quads_per_cycle,1
 zsc_top-eco1,bench_hit_latency_cycles,8
 zsc_top-eco1,bench_shared_bank_quads_per_cycle,1
-zsc_top-eco1,cell_area_um2,5621.81
+zsc_top-eco1,cell_area_um2,5610.38
 zsc_top-eco1,core_area_um2,126150
 zsc_top-eco1,die_area_um2,127177
 zsc_top-eco1,eco_cells_added_or_moved,31
 zsc_top-eco1,excepted_endpoints,3542
 zsc_top-eco1,exceptions,28
-zsc_top-eco1,hold_slack_ns,0.010433
+zsc_top-eco1,hold_slack_ns,0.001382
 zsc_top-eco1,max_delays_ns,1
 zsc_top-eco1,period_ns,1
-zsc_top-eco1,power_mw,175.5
-zsc_top-eco1,setup_slack_ns,0.023686
+zsc_top-eco1,power_mw,175.609
+zsc_top-eco1,setup_slack_ns,0.013706
 zsc_top-eco1,synth_cells,23331
-zsc_top-eco1,timed_endpoints,31162
-zsc_top-eco1,wire_length_um,1.07966e+06
+zsc_top-eco1,timed_endpoints,31208
+zsc_top-eco1,wire_length_um,1.05691e+06
 zsc_top-eco2,bench_bank_quads_per_cycle,1
 zsc_top-eco2,bench_hit_latency_cycles,8
 zsc_top-eco2,bench_shared_bank_quads_per_cycle,1

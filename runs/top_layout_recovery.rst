@@ -473,6 +473,26 @@ runs, which write ``runs/signoff.csv``; excerpts stand in
      - SIGNOFF PASS, 29 passed
      - +14.8 / +1.4 ps (release 1.0.1: +23.3 / +9.7)
      - 175.61 mW (release 1.0.1: 175.50)
+   * - ECO 1 on U3
+     - SIGNOFF PASS, 30 passed
+     - +13.7 / +1.4 ps (release 1.0.1: +23.7 / +10.4)
+     - 175.61 mW
+   * - ECO 2 on U3
+     - not reached: its layout was built, and its whole run was stopped
+       five minutes in, to land within the session
+     - not read
+     - not read
+
+Of the own checks of that chain, the final checks (flat timing, clock
+skew across the levels, scan shift, floorplan, channels) and the ECO checks
+(bench cases, ECO 2's scan shift) passed. The top's view checks failed on
+the timing model: the model that the layout tool writes reads the AHB-Lite
+inputs' setup 6.2 ps (slow) and 5.9 ps (fast) below the netlist in the
+chip-side harness, against a bound of 5 ps (``make model-check-top``); the
+cause was not read. The view checks of ECO 1 and ECO 2, the recovery
+checks, the abstract checks against release 1.0.1 and the hand-off views
+were not reached. ``runs/signoff.csv`` holds the new figures of the bank,
+the codec, the top and ECO 1; its ECO 2 rows are still release 1.0.1's.
 
 The top's own cells and power by class (``make top-classes-top`` on the
 whole run), against release 1.0.1's base:
@@ -569,13 +589,16 @@ whole run.
        528.0 ps against 475 ps in release 1.0.1
    * - 7, no margin given away
      - missed: sign-off setup +14.8 ps and hold +1.4 ps on U3 (whole
-       run, SIGNOFF PASS), against +23.3 and +9.7 ps in release 1.0.1; U2, with the
+       run, SIGNOFF PASS), against +23.3 and +9.7 ps in release 1.0.1, and
+       +13.7 / +1.4 ps on ECO 1 against +23.7 / +10.4 ps; the flat timing
+       and clock skew checks passed; U2, with the
        west pins where the placer put them, read +24.4 and +4.5 ps
    * - 8, spare cells
      - in the flow, with their check and its bad case; 460 cells, every
        row point within 58.7 um
    * - 9, ECO revisions on the new base
-     - rebuilt by their scripts in ``make signoff`` (section Whole runs)
+     - ECO 1 on U3: SIGNOFF PASS; ECO 2's layout built by its script, its
+       whole run not reached (section Whole runs)
    * - 10, worst paths read again
      - U3's worst setup path is release 1.0.1's: the input ``quad_valid``
        into ``u_slot_usage.count_q`` (+11.1 ps in the flow, 78.8 ps of
