@@ -164,6 +164,7 @@ module zsc_bank
   logic in_valid;
   quad_t in_quad;
   logic in_pop;
+  logic lookup_hold;
 
   assign xq_quad = {xq_tile, xq_pos, xq_mask, xq_depth, xq_sref, xq_state, xq_face, xq_tag, xq_pipe};
 
@@ -341,6 +342,7 @@ module zsc_bank
     .in_valid(in_valid),
     .in_quad(in_quad),
     .in_pop(in_pop),
+    .hold_new(lookup_hold),
     .release_valid(release_valid),
     .release_entry(release_entry),
     .release_quad(release_quad),
@@ -603,6 +605,7 @@ module zsc_bank
     .start_slot(start_slot),
     .start_tile(start_tile),
     .idle(victim_idle),
+    .lookup_hold(lookup_hold),
     .sb_evict_valid(sb_evict_valid),
     .sb_evict_plane(sb_evict_plane),
     .sb_evict_slot(sb_evict_slot),

@@ -9,6 +9,7 @@ module zsc_bank_pipe_ctrl
   input  logic in_valid,
   input  quad_t in_quad,
   output logic in_pop,
+  input  logic hold_new,
 
   // released quads
   input  logic release_valid,
@@ -159,13 +160,14 @@ module zsc_bank_pipe_ctrl
   assign issue_stencil_write = t_stencil_write;
 
   // entry to T: a release first, a new quad only with a queue entry and a
-  // free slot in each plane kept for it beyond what the quad in T may take
+  // free slot in each plane kept for it beyond what the quad in T may take,
+  // and not while a command's eviction holds new quads back
   assign t_accept = !t_valid || t_leave;
   assign reserve_ok = t_new ? wait_free_ge2 : wait_free_ge1;
   assign slots_ok = t_new ? (depth_empty_ge2 && stencil_empty_ge2)
                           : (depth_empty_ge1 && stencil_empty_ge1);
   assign release_take = release_valid && t_accept;
-  assign in_pop = in_valid && !release_valid && t_accept && reserve_ok && slots_ok;
+  assign in_pop = in_valid && !release_valid && t_accept && reserve_ok && slots_ok && !hold_new;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -41,6 +41,9 @@ module zsc_bank_victim
 
   output logic idle,
 
+  // new quads are kept out of stage T while a command's eviction is asked for
+  output logic lookup_hold,
+
   output logic sb_evict_valid,
   output logic sb_evict_plane,
   output logic [SLOT_W-1:0] sb_evict_slot,
@@ -48,8 +51,9 @@ module zsc_bank_victim
   output logic sb_evict_other_busy
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SCAN,
+    DRAIN,
     PROBE,
     WAIT,
     DROP
@@ -66,6 +70,12 @@ module zsc_bank_victim
   logic by_mark;
   logic by_age;
   logic pick;
+  logic drain;
+  logic ask_marked;
+  logic ask_wants_writeback;
+  logic [SLOTS-1:0] other_now;
+  logic other_busy_now;
+  logic drained;
 
   logic ask_plane;
   logic [SLOT_W-1:0] ask_slot;
@@ -93,7 +103,15 @@ module zsc_bank_victim
   assign by_mark = marked[scan_plane][candidate];
   assign by_age = need_evict[scan_plane] && !referenced[scan_plane][candidate];
   assign pick = state == SCAN && need[scan_plane] && usable
-                && !(wants_writeback && writeback_busy) && (by_mark || by_age);
+                && !(wants_writeback && writeback_busy) && !by_mark && by_age;
+
+  // A slot marked by a command has no other victim to fall back on, so it is not picked
+  // between quads: new quads are held out of stage T while the quads, writes and parked
+  // quads that refer to its tile drain, and then until its eviction starts. Nothing can
+  // match or lock it meanwhile, so the eviction ends within a bounded time.
+  assign drain = state == SCAN && need[scan_plane] && by_mark
+                 && valid[scan_plane][candidate] && present[scan_plane][candidate]
+                 && !(wants_writeback && writeback_busy);
 
   // a recently used slot gets a second pass
   assign ref_clear[PLANE_DEPTH] = state == SCAN && scan_plane == PLANE_DEPTH
@@ -106,6 +124,8 @@ module zsc_bank_victim
   assign probe_tile = ask_tile;
   assign other_plane = !ask_plane;
   assign other_busy = |(probe_match[other_plane] & other_state);
+  assign other_now = (valid[other_plane] & ~present[other_plane]) | lock[other_plane];
+  assign other_busy_now = |(probe_match[other_plane] & other_now);
 
   // a lookup that matches the victim before the reply cancels the eviction;
   // an agreed eviction starts in the next cycle, in which the slot is hidden
@@ -113,6 +133,9 @@ module zsc_bank_victim
   assign ask_matched = lookup_match[ask_plane][ask_slot];
   assign ask_locked = lock[ask_plane][ask_slot];
   assign go = reply_valid && reply_agree && !cancelled && !ask_matched && !ask_locked;
+  assign ask_wants_writeback = dirty[ask_plane][ask_slot] && !drop_marked[ask_plane][ask_slot];
+  assign drained = !ask_matched && !ask_locked && !other_busy_now
+                   && !(ask_wants_writeback && writeback_busy);
 
   assign drop[PLANE_DEPTH] = state == DROP && ask_plane == PLANE_DEPTH;
   assign drop[PLANE_STENCIL] = state == DROP && ask_plane == PLANE_STENCIL;
@@ -122,6 +145,7 @@ module zsc_bank_victim
   assign start_slot = ask_slot;
   assign start_tile = ask_tile;
   assign idle = state == SCAN;
+  assign lookup_hold = ask_marked && (state == DRAIN || state == PROBE || state == WAIT);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -131,6 +155,7 @@ module zsc_bank_victim
       ask_plane <= 1'b0;
       ask_slot <= '0;
       ask_tile <= '0;
+      ask_marked <= 1'b0;
       cancelled <= 1'b0;
       writes_back <= 1'b0;
       other_state <= '0;
@@ -149,13 +174,21 @@ module zsc_bank_victim
           if (need[!scan_plane]) begin
             scan_plane <= !scan_plane;
           end
-          if (pick) begin
-            state <= PROBE;
+          if (pick || drain) begin
+            state <= pick ? PROBE : DRAIN;
             ask_plane <= scan_plane;
             ask_slot <= candidate;
             ask_tile <= tags[scan_plane][candidate];
+            ask_marked <= drain;
             cancelled <= 1'b0;
             other_state <= (valid[!scan_plane] & ~present[!scan_plane]) | lock[!scan_plane];
+          end
+        end
+        DRAIN: begin
+          if (drained) begin
+            state <= PROBE;
+            cancelled <= 1'b0;
+            other_state <= other_now;
           end
         end
         PROBE: begin
@@ -171,7 +204,7 @@ module zsc_bank_victim
           cancelled <= cancelled || ask_matched || ask_locked;
           writes_back <= dirty[ask_plane][ask_slot] && !drop_marked[ask_plane][ask_slot];
           if (reply_valid) begin
-            state <= go ? DROP : SCAN;
+            state <= go ? DROP : (ask_marked ? DRAIN : SCAN);
           end
         end
         default: begin
@@ -186,6 +219,8 @@ module zsc_bank_victim
     if (reset_n && reset_pin_n) begin
       assert (!(reply_valid && state != WAIT));
       assert (!(start && writeback_busy));
+      // while a command's eviction is asked for, no lookup can match its slot
+      assert (!((state == PROBE || state == WAIT) && ask_marked && ask_matched));
     end
   end
 

@@ -35,15 +35,21 @@ module zsc_crossbar
 );
 
   localparam int CREDIT_W = $clog2(XQ_CREDITS + 1);
+  // quads of one grant that run on while another pipe requests the bank: one tile's worth
+  localparam int RUN_LIMIT = 16;
+  localparam int RUN_W = $clog2(RUN_LIMIT);
 
   logic [BANKS-1:0] credit_in_q;
   logic [BANKS-1:0][CREDIT_W-1:0] credits_q;
   logic [BANKS-1:0][1:0] owner_q;
   logic [BANKS-1:0][1:0] next_q;
+  logic [BANKS-1:0][RUN_W-1:0] run_q;
 
   logic [BANKS-1:0][PIPES-1:0] request;
   logic [BANKS-1:0] send;
   logic [BANKS-1:0][1:0] chosen;
+  logic [BANKS-1:0] kept;
+  logic [BANKS-1:0] others;
 
   // requests by target bank
   always_comb begin
@@ -55,15 +61,24 @@ module zsc_crossbar
   end
 
   // A bank stays with its last pipe while that pipe's next quad is in the same tile, so the
-  // bank sees whole Morton runs and its even and odd SRAMs keep alternating. A credit that
-  // arrives this cycle is usable at once, which closes the four-cycle credit loop.
+  // bank sees whole Morton runs and its even and odd SRAMs keep alternating, but for at most
+  // RUN_LIMIT quads of a grant while another pipe requests the bank. A credit that arrives
+  // this cycle is usable at once, which closes the four-cycle credit loop.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic found;
       logic [1:0] candidate;
       found = 1'b0;
       chosen[b] = owner_q[b];
-      if (request[b][owner_q[b]] & head_continues[owner_q[b]]) begin
+      others[b] = 1'b0;
+      for (int p = 0; p < PIPES; p++) begin
+        if (2'(p) != owner_q[b] && request[b][p]) begin
+          others[b] = 1'b1;
+        end
+      end
+      kept[b] = request[b][owner_q[b]] & head_continues[owner_q[b]]
+                & !(others[b] & (run_q[b] == RUN_W'(RUN_LIMIT - 1)));
+      if (kept[b]) begin
         found = 1'b1;
       end
       for (int i = 0; i < PIPES; i++) begin
@@ -95,6 +110,7 @@ module zsc_crossbar
         credits_q[b] <= CREDIT_W'(XQ_CREDITS);
         owner_q[b] <= 2'd0;
         next_q[b] <= 2'd0;
+        run_q[b] <= '0;
       end
     end else begin
       credit_in_q <= xq_credit;
@@ -104,6 +120,12 @@ module zsc_crossbar
         if (send[b]) begin
           owner_q[b] <= chosen[b];
           next_q[b] <= chosen[b] + 2'd1;
+          // quads sent in this grant after its first, held at the limit while the pipe runs alone
+          if (!kept[b]) begin
+            run_q[b] <= '0;
+          end else if (run_q[b] != RUN_W'(RUN_LIMIT - 1)) begin
+            run_q[b] <= run_q[b] + RUN_W'(1);
+          end
         end
       end
     end

@@ -107,7 +107,6 @@ module zsc_reg_bridge (
     if (!rst_n) begin
       state_q <= IDLE;
       ack_q <= 1'b0;
-      rdata_q <= '0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -119,7 +118,6 @@ module zsc_reg_bridge (
           if (access_done) begin
             state_q <= DONE;
             ack_q <= 1'b1;
-            rdata_q <= access_rdata;
           end else if (!req_core) begin
             state_q <= DRAIN;
           end
@@ -136,6 +134,15 @@ module zsc_reg_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // Read data is not reset by rst_n: it stays as it was while the acknowledge, which the core
+  // reset clears, may still reach the hclk side, so a read cut by a core reset ends with the
+  // value the register held or with an ERROR response.
+  always_ff @(posedge clk) begin
+    if (state_q == ACTIVE && access_done) begin
+      rdata_q <= access_rdata;
     end
   end
 
