@@ -297,24 +297,28 @@ register takes the port itself as a synchronous reset.
      - While low
      - After release
    * - ``rst_n`` alone
-     - ``quad_ready``, ``result_valid`` and every L2 request output are 0.
-       An AHB-Lite transfer to any register ends with a two-cycle ERROR.
+     - ``quad_ready`` and ``result_valid`` are 0. From the first ``clk``
+       edge with ``rst_n`` low, ``l2_rreq_valid`` and ``l2_wreq_valid`` are
+       0, and the other L2 request outputs are undefined. An AHB-Lite
+       transfer to any register ends with a two-cycle ERROR.
      - Every tile, queue entry, counter, configuration register and credit
        is cleared. ``quad_ready`` stays low for at least four ``clk``
        cycles. The block holds no L2 credit until the L2 slice returns it.
        A transfer starting within four ``hclk`` cycles may still end with
        ERROR.
    * - ``hreset_n`` alone
-     - The core runs on and keeps its configuration. ``ahb_hreadyout`` is
-       1 and ``ahb_hresp`` is OKAY. An access in flight completes in the
-       core or is dropped whole.
+     - The core runs on and keeps its configuration. From the first
+       ``hclk`` edge with ``hreset_n`` low, ``ahb_hreadyout`` is 1 and
+       ``ahb_hresp`` is OKAY. An access in flight completes in the core or
+       is dropped whole.
      - The first transfer is served normally.
 
 ``quad_ready`` and ``result_valid`` are their registers gated by the core
 reset synchronizer's output, so they fall as soon as ``rst_n`` is asserted,
 without a clock edge. The L2 slice must share ``rst_n``, so that both ends
-of the link restart their credits together, and must return its first
-credits no earlier than the fourth ``clk`` cycle after ``rst_n`` rises.
+of the link restart their credits together. Its first credit pulse may be
+sampled at the fourth rising ``clk`` edge after ``rst_n`` rises, and not
+earlier.
 
 Scan
 ----

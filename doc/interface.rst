@@ -39,24 +39,28 @@ Clocks and resets
 A reset must be held low for at least eight cycles of its own clock. The
 block needs no order between the two resets.
 
-While ``rst_n`` is low, ``quad_ready`` and ``result_valid`` are 0, every L2
-request output is 0, and an AHB-Lite transfer to any register ends with a
-two-cycle ERROR response. After ``rst_n`` rises, ``quad_ready`` stays low for
-at least four ``clk`` cycles, and a quad that is offered in the first cycle is
-accepted when ``quad_ready`` rises. Every cached tile, wait-queue entry,
-counter, configuration register and credit is cleared by ``rst_n``, and the
-block holds no L2 credit until the L2 slice returns them. The L2 slice shares
-``rst_n``, so both ends of the link restart their credits together. The L2
-slice returns its first credits no earlier than the fourth ``clk`` cycle
-after ``rst_n`` rises, because the block's own synchronizers release it two
-to three cycles after the port. An AHB-Lite transfer that starts within four
-``hclk`` cycles after ``rst_n`` rises may still end with ERROR.
+While ``rst_n`` is low, ``quad_ready`` and ``result_valid`` are 0, and an
+AHB-Lite transfer to any register ends with a two-cycle ERROR response. From
+the first ``clk`` edge with ``rst_n`` low, ``l2_rreq_valid`` and
+``l2_wreq_valid`` are 0, and the other L2 request outputs are undefined.
+After ``rst_n`` rises, ``quad_ready`` stays low for at least four ``clk``
+cycles, and a quad that is offered in the first cycle is accepted when
+``quad_ready`` rises. Every cached tile, wait-queue entry, counter,
+configuration register and credit is cleared by ``rst_n``, and the block
+holds no L2 credit until the L2 slice returns them. The L2 slice shares
+``rst_n``, so both ends of the link restart their credits together. Its
+first credit pulse may be sampled at the fourth rising ``clk`` edge after
+``rst_n`` rises, and not earlier, because the block's own synchronizers
+release it two to three cycles after the port. An AHB-Lite transfer that
+starts within four ``hclk`` cycles after ``rst_n`` rises may still end with
+ERROR.
 
 While ``hreset_n`` alone is low, the core runs on and keeps its
-configuration. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. An access
-that was in flight when ``hreset_n`` fell either completes in the core or is
-dropped whole, so the target register holds its old value or the written one
-and never a mixture. The first transfer after ``hreset_n`` rises is served
+configuration. From the first ``hclk`` edge with ``hreset_n`` low,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. An access that was in
+flight when ``hreset_n`` fell either completes in the core or is dropped
+whole, so the target register holds its old value or the written one and
+never a mixture. The first transfer after ``hreset_n`` rises is served
 normally.
 
 Modes
@@ -322,12 +326,12 @@ L2 link
      - Acknowledges the oldest unacknowledged write.
 
 The block starts with no credit and sends a request only while it holds a
-credit of its kind. The L2 slice gives its initial credits after reset by
-pulsing the credit inputs, and returns one for each request it has taken.
-Read data may come back in any order, and a read may overtake a write that
-is not yet acknowledged. A write takes effect in L2 no later than its
-acknowledgement. The block therefore never reads a line while a write to it
-is unacknowledged.
+credit of its kind. The L2 slice gives its initial credits after reset, at
+most 255 of each kind, by pulsing the credit inputs, and returns one for
+each request it has taken. Read data may come back in any order, and a read
+may overtake a write that is not yet acknowledged. A write takes effect in
+L2 no later than its acknowledgement. The block therefore never reads a line
+while a write to it is unacknowledged.
 
 L2 layout
 ---------
@@ -545,7 +549,9 @@ writes. ``ahb_hresp`` is OKAY otherwise.
      - RW
      - 0
      - cycles in which some parked quad of bank ``b`` with the stencil
-       disabled waited only for its stencil tile
+       disabled waited only for its stencil tile. In the ECO 1 and ECO 2
+       revisions, which release such a quad once its depth tile is present,
+       it counts the cycles from then until the release.
 
 Counters wrap at 2^32, and a write sets them. A quad counts as a hit when
 both planes of its tile were present and no quad of its tile was parked
@@ -553,25 +559,33 @@ when it was looked up, and as a miss otherwise; a released quad is not
 counted again. In this revision a quad with the stencil disabled also waits
 for its stencil tile, so it counts as a miss when only that is missing.
 
-Writing 1 to ``FLUSH`` writes back every dirty tile that is cached when the
-write completes and drops it from the cache, then writes every changed
-tile-state line to L2. Writing 1 to ``INVALIDATE`` drops every cached tile
-without writing it back, then writes every changed tile-state line to L2 and
-drops the tile-state cache, so that the next fills read the states from L2
-again. Tiles with parked quads are handled once those quads have been
-released. ``BUSY`` stays 1 until the command's last L2 write is
-acknowledged. Quads may keep arriving during a command and are served
-normally. A write to ``CONTROL`` while ``BUSY`` is 1 is held until the
-command in progress has finished.
+A plane of a cached tile is dirty once a quad has written it: depth when a
+covered pixel passes with depth writes enabled, stencil when a covered quad
+with the stencil enabled is tested, even if no value changes. Writing 1 to
+``FLUSH`` writes back the dirty planes of every tile cached when the write
+completes and drops every such tile, clean ones too, then writes every
+changed tile-state line to L2. Writing 1 to ``INVALIDATE`` drops every
+cached tile without writing it back, then writes every changed tile-state
+line to L2 and drops the tile-state cache, so that the next fills read the
+states from L2 again. Writing 1 to both runs ``FLUSH`` and then drops the
+tile-state cache as ``INVALIDATE`` does. Tiles with parked quads are handled
+once those quads have been released. ``BUSY`` stays 1 until the command's
+last L2 write is acknowledged. Quads may keep arriving during a command and
+are served normally. A write to ``CONTROL`` while ``BUSY`` is 1 is held
+until the command in progress has finished.
 
-A write to a draw-state register of slot ``s`` is held, with
-``ahb_hreadyout`` low, until every accepted quad that uses slot ``s`` has
-been tested. Quads that use slot ``s`` are not accepted meanwhile. The write
-completes on AHB-Lite only once every copy of the register in the block has
-been updated. A quad is therefore always tested with the draw state that
-held when it was accepted. Writes to the other registers take effect for
-quads accepted after the write has completed; the clear values and bases
-apply to fills and writebacks that the codec starts after that.
+A write to a draw-state register of slot ``s`` holds back quads that use
+slot ``s``, which are not accepted until every copy of the register in the
+block has been updated. The write itself waits, with ``ahb_hreadyout`` low,
+until every accepted quad that uses slot ``s`` has been tested, and
+completes on AHB-Lite a few cycles after the hold ends. A quad of slot ``s``
+accepted while the write is in flight is tested with the old state if
+accepted before the hold begins and with the new one after it. Writes to the
+other registers take effect for quads accepted after the write has
+completed; the clear values and bases apply to fills and writebacks that the
+codec starts after that. The tile-state cache keeps its lines across a
+change of ``META_BASE``, so software changes ``META_BASE`` only after
+``INVALIDATE``.
 
 Requests on one resource
 ------------------------
@@ -750,7 +764,8 @@ ECO 1 changes the scoreboard's release term to depth present and (stencil
 present or stencil disabled). The bank accepts such a release unchanged: a
 released quad uses its recorded slots, a stencil-disabled quad never touches
 the stencil plane, and a later quad that matches the unfilled stencil slot
-parks without allocating and waits for the fill.
+parks without allocating and waits for the fill. Section Registers gives
+what ``STENCIL_WAITS`` counts under ECO 1.
 
 ECO 2 sets bit ``4+b`` of ``EVENT`` when the scoreboard refuses an eviction
 of bank ``b`` because the other plane is busy. The bit stays set until
