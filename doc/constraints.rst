@@ -209,7 +209,7 @@ not a cycle.
      - ``clk`` register file
    * - Bridge read data
      - top
-     - ``clk`` register, held while the acknowledge is up
+     - ``clk`` register, not reset, held while the acknowledge is up
      - ``hclk`` read data and ``ahb_hrdata``
 
 The held data are safe because they change only while the request or the

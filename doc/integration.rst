@@ -300,7 +300,9 @@ register takes the port itself as a synchronous reset.
      - ``quad_ready`` and ``result_valid`` are 0. From the first ``clk``
        edge with ``rst_n`` low, ``l2_rreq_valid`` and ``l2_wreq_valid`` are
        0, and the other L2 request outputs are undefined. An AHB-Lite
-       transfer to any register ends with a two-cycle ERROR.
+       transfer to any register ends with a two-cycle ERROR, except that
+       one in flight as ``rst_n`` falls may end OKAY, a read then returning
+       the value that its register held.
      - Every tile, queue entry, counter, configuration register and credit
        is cleared. ``quad_ready`` stays low for at least four ``clk``
        cycles. The block holds no L2 credit until the L2 slice returns it.

@@ -40,20 +40,21 @@ A reset must be held low for at least eight cycles of its own clock. The
 block needs no order between the two resets.
 
 While ``rst_n`` is low, ``quad_ready`` and ``result_valid`` are 0, and an
-AHB-Lite transfer to any register ends with a two-cycle ERROR response. From
-the first ``clk`` edge with ``rst_n`` low, ``l2_rreq_valid`` and
-``l2_wreq_valid`` are 0, and the other L2 request outputs are undefined.
-After ``rst_n`` rises, ``quad_ready`` stays low for at least four ``clk``
-cycles, and a quad that is offered in the first cycle is accepted when
-``quad_ready`` rises. Every cached tile, wait-queue entry, counter,
-configuration register and credit is cleared by ``rst_n``, and the block
-holds no L2 credit until the L2 slice returns them. The L2 slice shares
-``rst_n``, so both ends of the link restart their credits together. Its
-first credit pulse may be sampled at the fourth rising ``clk`` edge after
-``rst_n`` rises, and not earlier, because the block's own synchronizers
-release it two to three cycles after the port. An AHB-Lite transfer that
-starts within four ``hclk`` cycles after ``rst_n`` rises may still end with
-ERROR.
+AHB-Lite transfer to any register ends with a two-cycle ERROR response,
+except that one in flight when ``rst_n`` falls may end OKAY, a read then
+returning the value that its register held. From the first ``clk`` edge with
+``rst_n`` low, ``l2_rreq_valid`` and ``l2_wreq_valid`` are 0, and the other
+L2 request outputs are undefined. After ``rst_n`` rises, ``quad_ready``
+stays low for at least four ``clk`` cycles, and a quad that is offered in
+the first cycle is accepted when ``quad_ready`` rises. Every cached tile,
+wait-queue entry, counter, configuration register and credit is cleared by
+``rst_n``, and the block holds no L2 credit until the L2 slice returns them.
+The L2 slice shares ``rst_n``, so both ends of the link restart their
+credits together. Its first credit pulse may be sampled at the fourth rising
+``clk`` edge after ``rst_n`` rises, and not earlier, because the block's own
+synchronizers release it two to three cycles after the port. An AHB-Lite
+transfer that starts within four ``hclk`` cycles after ``rst_n`` rises may
+still end with ERROR.
 
 While ``hreset_n`` alone is low, the core runs on and keeps its
 configuration. From the first ``hclk`` edge with ``hreset_n`` low,
@@ -603,7 +604,13 @@ Requests on one resource
      - Parks and is released after the fill, in arrival order with the
        tile's other parked quads.
    * - A quad to a tile whose eviction has been asked for but not started
-     - Hits, and the eviction is cancelled.
+     - Hits, and the eviction is cancelled. An eviction that ``FLUSH`` or
+       ``INVALIDATE`` needs is not cancelled. The bank looks up no new quad
+       while the quads, buffered writes and parked quads on that tile drain,
+       and until its eviction has started. Quads of that tile that arrive
+       meanwhile then miss, as in the next row. Every eviction that a
+       command needs therefore ends within a bounded time under any quad
+       stream.
    * - A quad to a tile whose eviction has started
      - Misses; the tile is filled again only after the codec has accepted
        the writeback, and the fill returns the written-back data.
@@ -614,9 +621,10 @@ Requests on one resource
      - Served one tile at a time, in round-robin order; the order is free.
    * - Four pipes to one bank
      - The crossbar keeps the bank granted to one pipe while that pipe's
-       quads stay in one tile, then moves on round-robin; the order between
-       pipes is free.
-   * - An AHB-Lite access while ``rst_n`` is low
+       quads stay in one tile, but a grant that has sent 16 quads ends as
+       soon as another pipe requests the bank. The bank then moves on
+       round-robin; the order between pipes is free.
+   * - An AHB-Lite access that starts while ``rst_n`` is low
      - ERROR response, nothing changes.
    * - An AHB-Lite access in flight when ``hreset_n`` falls
      - Completes in the core or is dropped whole.

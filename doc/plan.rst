@@ -65,10 +65,10 @@ Clocking and reset
      - the AHB-Lite slave and the ``hclk`` half of the register bridge
 
 The two clocks are asynchronous, and the only paths between them are the
-register bridge's request and acknowledge synchronizers and the reset
-synchronizers. Two modes are timed: ``func``, and ``shift`` with
-``scan_en`` at 1 and a 10 ns scan clock on both clock ports. There are no
-generated clocks.
+register bridge's request and acknowledge synchronizers with the data that
+they qualify, and the reset synchronizers. Two modes are timed: ``func``,
+and ``shift`` with ``scan_en`` at 1 and a 10 ns scan clock on both clock
+ports. There are no generated clocks.
 
 ``rst_n`` resets the core domain and ``hreset_n`` the fabric domain. Each
 is asserted asynchronously and released through a two-stage synchronizer
@@ -214,6 +214,15 @@ writeback of ``T`` in that plane from this bank has been acknowledged, and
 only for a free slot, so fill data can always be written and the shared
 fill bus never waits on a bank.
 
+``FLUSH`` and ``INVALIDATE`` mark every cached slot, and the victim scan
+never takes a marked slot as a capacity victim. It takes a marked slot
+through a drain step instead, in which new quads are held out of stage T
+while the quads, buffered writes and parked quads that refer to its tile
+drain. The hold lasts until the slot's eviction has started, across any
+refusal by the scoreboard. No lookup can then match or lock the slot, so
+every eviction that a command needs ends within a bounded time however the
+quads arrive. Released quads still enter T during the hold.
+
 Pairing scoreboard
 ------------------
 
@@ -267,18 +276,22 @@ buses, the AHB-Lite slave, the register bridge and the register file.
 Each pipe's input buffer holds two quads, so ``quad_ready`` comes straight
 from a flop. The crossbar keeps a bank granted to one pipe until that pipe's
 quads leave the tile, so each bank sees whole Morton runs and its SRAM
-stream keeps alternating. The return path holds each pipe to a return
-window of 16 quads, so that hits passing a parked miss cannot overrun pixel
-export's reorder buffer. Each accepted quad owns one window entry, which
-keeps its tag and, once the bank has returned it, its result until the
-pipe's result port is free. Two results of one pipe that finish in
-different banks in one cycle therefore both wait in their entries, and the
-window takes the place of per-bank FIFOs and their credit count.
+stream keeps alternating. A grant that has sent 16 quads, one tile's worth,
+ends as soon as another pipe requests the bank, so a pipe that revisits one
+tile cannot keep the others from it. The return path holds each pipe to a
+return window of 16 quads, so that hits passing a parked miss cannot overrun
+pixel export's reorder buffer. Each accepted quad owns one window entry,
+which keeps its tag and, once the bank has returned it, its result until the
+pipe's result port is free. Two results of one pipe that finish in different
+banks in one cycle therefore both wait in their entries, and the window
+takes the place of per-bank FIFOs and their credit count.
 
 Every register lives in the ``clk`` domain behind a four-phase request and
 acknowledge bridge. The ``hclk`` side's address and data registers are not
 reset, so an access in flight when ``hreset_n`` falls is taken whole or not
-at all. Configuration reaches the partitions over the narrow ``cfg_`` write
+at all. The ``clk`` side's read data register is not reset either, and holds
+its value while the acknowledge may still cross to ``hclk`` after ``rst_n``
+falls. Configuration reaches the partitions over the narrow ``cfg_`` write
 bus, and each partition keeps its own copy, which keeps wide quasi-static
 buses off the congested layers.
 
