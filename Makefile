@@ -55,6 +55,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_targets,$(level))))
 
+# threshold mix of the netlists that ship, after every repair of the layout and the ECO step
+define vt_final_targets
+.PHONY: vt-share-final-$(1)
+vt-share-final-$(1):
+	@test -s $(BUILD)/$(1)/pnr/results/6_final.v || { echo "no final netlist $(BUILD)/$(1)/pnr/results/6_final.v"; exit 1; }
+	@mkdir -p $(BUILD)/checks/vt_share
+	tclsh scripts/vt_share.tcl $(BUILD)/$(1)/pnr/results/6_final.v $(SLVT_LIMIT_PCT) > $(BUILD)/checks/vt_share/$(1).txt.new; \
+		status=$$$$?; mv $(BUILD)/checks/vt_share/$(1).txt.new $(BUILD)/checks/vt_share/$(1).txt; \
+		cat $(BUILD)/checks/vt_share/$(1).txt; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call vt_final_targets,$(level))))
+
 synth: $(addprefix synth-,$(LEVELS))
 
 model:
@@ -107,7 +120,8 @@ test:
 # verdict to a status file, and the last step fails unless every one gave SIGNOFF PASS.
 # Called alone, a whole-LEVEL target runs that level's whole run without the ones before it.
 SIGNOFF_CHECKS := synth check-floorplan-bank check-floorplan-codec check-floorplan-top check-outline-case \
-	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew
+	scan-shift-bank scan-shift-codec scan-shift-top check-channels flat-timing clock-skew \
+	$(addprefix vt-share-final-,$(LEVELS))
 SIGNOFF_CORES := 6
 # SIGNOFF_RELEASE=1 makes each whole run a release run: the command's release bars apply, an
 # open item fails, and the figures are compared with runs/signoff.csv instead of written to it
@@ -151,7 +165,8 @@ final-checks: $(if $(WHOLE_CHAIN),whole-top)
 	-$(MAKE) -k CHECK_STAGE=final $(SIGNOFF_CHECKS); echo $$? > $(WHOLE)/final_checks.status
 
 eco-checks: layout-eco2
-	-$(MAKE) -k eco-bench-cases scan-shift-eco2; echo $$? > $(WHOLE)/eco_checks.status
+	-$(MAKE) -k eco-bench-cases scan-shift-eco2 $(addprefix vt-share-final-,$(ECO_LEVELS)); \
+		echo $$? > $(WHOLE)/eco_checks.status
 
 # The top's integration views of each revision and their checks, once its whole run is there.
 # Each step is a make of its own that looks at the layouts' content stamps again, so the steps

@@ -9,7 +9,9 @@ description=$2
 need() { test -s "$1" || { echo "missing report $1" >&2; exit 1; }; }
 for f in checks/flat_timing.txt checks/clock_skew.txt checks/scan/bank.final.log checks/scan/codec.final.log \
 	checks/scan/top.final.log checks/channels.txt \
-	top/pnr/logs/check_floorplan.log top/pnr/outline_case.log; do
+	top/pnr/logs/check_floorplan.log top/pnr/outline_case.log \
+	checks/vt_share/bank.txt checks/vt_share/codec.txt checks/vt_share/top.txt \
+	checks/vt_share/eco1.txt checks/vt_share/eco2.txt; do
 	need "$build/$f"
 done
 echo "# Final checks: the project's own checks on the final netlists and parasitics of the whole sign-off runs, $description (written by scripts/final_checks_record.sh)"
@@ -25,6 +27,12 @@ for level in bank codec top; do
 done
 echo
 cat "$build/checks/channels.txt"
+echo
+echo "SLVT share of the final netlists (make vt-share-final-LEVEL), limit 25%"
+echo
+for level in bank codec top eco1 eco2; do
+	cat "$build/checks/vt_share/$level.txt"
+done
 echo
 echo "Floorplan check of the top (make check-floorplan-top), outline items"
 echo
