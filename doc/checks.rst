@@ -67,6 +67,17 @@ of its inputs is missing.
      - the scan and channel checks refuse a bad input
      - a few seconds
 
+The SLVT share is at most 25% of a netlist's standard cells.
+``make synth`` reports it for each synthesized netlist, and ``make
+vt-share-final-LEVEL`` (``bank``, ``codec``, ``top``, ``eco1``, ``eco2``)
+for the routed netlist that is handed over
+(``build/LEVEL/pnr/results/6_final.v``), after every repair of the layout
+and the ECO step. ``make signoff`` runs the final check on the three levels
+with the final checks and on both revisions with the ECO checks, and the
+record of the final checks lists the five figures. A missing netlist fails
+the check, and ``make check-cases`` feeds it a netlist over the limit
+(``tests/cases/vt_share_over.v``), which it must refuse.
+
 Wait-queue depth limits
 -----------------------
 
