@@ -75,13 +75,16 @@ proc pin_span { inst_name pattern } {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
 
-proc hold_group { name patterns west east } {
+proc hold_group { name patterns west east { below 0 } { height "" } } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block ${name}_group]
   $region setRegionType INCLUSIVE
-  set top [[$block getCoreArea] yMax]
-  odb::dbBox_create $region $west [expr { $top - int($::env(GROUP_BAND_HEIGHT) * $units) }] $east $top
+  if { $height == "" } {
+    set height $::env(GROUP_BAND_HEIGHT)
+  }
+  set top [expr { [[$block getCoreArea] yMax] - int($below * $units) }]
+  odb::dbBox_create $region $west [expr { $top - int($height * $units) }] $east $top
   set members 0
   foreach inst [$block getInsts] {
     set member 0
@@ -110,8 +113,9 @@ proc hold_group { name patterns west east } {
   if { $members == 0 } {
     utl::error FLW 917 "no cells of the $name group match $patterns"
   }
-  utl::info FLW 913 [format "%d cells of the %s group held to the north strip from x %.1f to %.1f um" \
-    $members $name [expr { $west / double($units) }] [expr { $east / double($units) }]]
+  utl::info FLW 913 [format "%d cells of the %s group held from x %.1f to %.1f um, y %.1f to %.1f um" \
+    $members $name [expr { $west / double($units) }] [expr { $east / double($units) }] \
+    [expr { $top / double($units) - $height }] [expr { $top / double($units) }]]
 }
 
 set west [lindex [pin_span u_codec wb_data*] 0]
@@ -130,6 +134,15 @@ hold_group writeback $::env(WRITEBACK_GROUP) $west $east
 set counter_west [$core xMin]
 set counter_east [expr { $counter_west + round($::env(COUNTER_EVENT_SPAN) * $units) }]
 hold_group counter_event $::env(COUNTER_EVENT_GROUP) $counter_west $counter_east
+
+# The counters themselves stand in a band just below, so that each 32-bit
+# counter's carry is short as well. Left to the placer, the bits of one
+# counter spread over the west block's whole width (0.6 to 291 um) and its
+# carry ran east and back: u_event_stage.q[9] to u_regfile.hits_q[63] took
+# 110 ps of repeaters before the carry and missed by 33 ps in the flow.
+set counters_east [expr { $counter_west + round($::env(COUNTERS_SPAN) * $units) }]
+hold_group counters $::env(COUNTERS_GROUP) $counter_west $counters_east \
+  $::env(GROUP_BAND_HEIGHT) $::env(COUNTERS_BAND_HEIGHT)
 
 # The strips above and below the partitions keep rows for repeaters next to
 # the partitions' pins, but a low density limit through global placement
