@@ -98,10 +98,10 @@
       "+test=credits",
       "+test=overtake",
       "+test=window",
-      "+test=sharing",
-      "+test=commands",
+      "+test=sharing,run_limit",
+      "+test=commands,command_stream",
       "+test=registers",
-      "+test=core_reset",
+      "+test=core_reset,cut_read",
       "+test=fabric_reset"
     ]
   },

@@ -258,8 +258,8 @@ Bad cases
 
 ``make verify-cases`` applies each patch in ``tests/cases/`` to a copy of
 the RTL and expects the check to fail with the message given here. The
-bank bench and the reset runs of the testbench run in the four-state
-simulator there, at seed 1.
+bank bench and the testbench runs there run in the four-state simulator,
+at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +313,22 @@ simulator there, at seed 1.
      - ``fabric_reset``
      - ``error: DRAW_FRONT[3] reads 00000000 after a write of 02480898 was
        cut by hreset_n; it held 0fe7f60e``
+   * - ``bank_command_evicts_between_quads.patch``: a tile marked by a
+       command is picked as a victim only between quads, and a lookup that
+       matches it cancels its eviction
+     - ``command_stream``
+     - ``error: STATUS.BUSY still 1 3006 cycles after the FLUSH write
+       completed, with a quad of tile 13376 every 9 cycles from cycle 6``
+   * - ``crossbar_run_unbounded.patch``: the crossbar keeps a bank with one
+       pipe while its quads stay in one tile, without the run limit
+     - ``run_limit``
+     - ``error: pipe 1's quad of tile 14342 (bank 2) has no result 32 cycles
+       after it was offered, while pipe 0 streams tile 14338``
+   * - ``reset_bridge_read_data_cleared.patch``: the core reset clears the
+       bridge's read data
+     - ``cut_read``
+     - ``error: a read of ID cut by rst_n 7.2 ns after its address phase
+       ended OKAY with 00000000``
 
 The second case is the fault that the bank's ``res_valid`` once had. Only
 the bank output check finds it, since ``result_valid`` stays known at the

@@ -116,14 +116,19 @@ at random.
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. ``+seed=N`` changes the random
+Each run is selected with ``+test=NAME``, and ``+test=NAME,NAME`` runs two
+tests one after the other after a single reset. The sign-off bench check
+takes at most twelve runs, so the design description chains
+``command_stream`` after ``commands``, ``run_limit`` after ``sharing`` and
+``cut_read`` after ``core_reset``. ``+seed=N`` changes the random
 choices (default 1), ``+period_ns`` sets the ``clk`` period (default 1.0),
 ``+max_errors=N`` lets a run go on past the first N-1 errors,
 ``+stall_limit=N`` sets the progress time-out in cycles and ``+trace``
 prints every quad, result, L2 request and AHB-Lite wait state. ``hclk`` runs
 at 2.0 ns with a phase of 0.37 ns. The bench changes its inputs 20% of a
 period after the rising edge, clear of the clock gates inside the design.
-``tools/sim.mk`` builds and runs all twelve in either simulator.
+``tools/sim.mk`` builds and runs each of the fifteen tests alone in either
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +240,26 @@ period after the rising edge, clear of the clock gates inside the design.
        ``ID`` or a write has its address phase sampled at the next edge and
        is served. The configuration is kept.
      -
+   * - ``command_stream``
+     - A tile of one bank is cached dirty or clean, then FLUSH or INVALIDATE
+       is written while pipe 0 offers a quad of that tile every 9 cycles,
+       from the write's completion or 6 cycles later, or every cycle.
+       ``BUSY`` must fall within 3000 cycles, a quad of the tile must miss
+       afterwards, and under FLUSH every second quad is depth-tested, so a
+       refill without the written-back data changes its result.
+     -
+   * - ``run_limit``
+     - Pipe 0 alone streams one tile of bank 2 at one quad a cycle, then
+       pipe 1 offers a quad of another tile of the bank, whose result must
+       return within 32 cycles. Then four pipes each stay in their own tile
+       of the bank, and each gets at least an eighth of its quads.
+     -
+   * - ``cut_read``
+     - ``rst_n`` alone falls 2.0 to 16.0 ns after the edge that ends the
+       address phase of a read of ``ID``, in steps of 0.4 ns, and is held
+       for ten cycles. Each read ends with a two-cycle ERROR or OKAY with
+       0x5A5C0100, and both outcomes occur. Traffic and a flush follow.
+     -
 
 Fault detection
 ---------------
@@ -250,8 +275,11 @@ flush. Increment with saturation that wraps is caught by ``evictions`` and
 the write, and a return window of 17 by ``window`` and ``evictions``.
 ``core_reset`` catches a register bridge that keeps its request through a
 core reset, and ``fabric_reset`` an AHB-Lite address phase released by the
-synchronized fabric reset and write data that the fabric reset clears
-(Checks beside the testbench, section Bad cases).
+synchronized fabric reset and write data that the fabric reset clears.
+``command_stream`` catches a bank that evicts a command's tile only between
+quads, ``run_limit`` a crossbar that keeps a bank with one pipe for as long
+as it stays in one tile, and ``cut_read`` read data that the core reset
+clears (Checks beside the testbench, section Bad cases).
 
 The sign-off's mutants were answered check by check. The exact counters
 catch a slot seen as parked while other quads are. The draw-state rounds
@@ -321,7 +349,8 @@ Known misses
   writes rests on simulation and on the write buffer's overflow assertion.
 - ``core_reset`` lowers ``rst_n`` in one window a run, just after the first
   wait state of its AHB-Lite write. ``fabric_reset`` sweeps the ``hclk``
-  wait states of one write, but the point of the ``clk`` domain inside
+  wait states of one write, and ``cut_read`` sweeps the fall of ``rst_n``
+  after a read in 0.4 ns steps, but the point of the ``clk`` domain inside
   each window follows from the bench's fixed phase between the clocks.
 - The four-state reset check sees a register without reset only where its
   unknown value reaches a control output. After a reset in mid-traffic
