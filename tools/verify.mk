@@ -192,6 +192,23 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@! $(call verify_top_run,$(VERIFY_CASES)/data_cleared,fabric_reset,$(VERIFY_CASES)/data_cleared/fabric_reset.log)
 	@grep -m 1 '^error: DRAW_FRONT\[3\] reads .* was cut by hreset_n' $(VERIFY_CASES)/data_cleared/fabric_reset.log
 
+	@echo "== bank that evicts a command's tile only between quads"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/command_drain patch tests/cases/bank_command_evicts_between_quads.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/command_drain,command_stream,$(VERIFY_CASES)/command_drain/command_stream.log)
+	@grep -m 1 '^error: STATUS.BUSY still 1 [0-9]* cycles after the FLUSH write completed' \
+		$(VERIFY_CASES)/command_drain/command_stream.log
+
+	@echo "== crossbar that keeps a bank with one pipe while it stays in one tile"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/run_unbounded patch tests/cases/crossbar_run_unbounded.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/run_unbounded,run_limit,$(VERIFY_CASES)/run_unbounded/run_limit.log)
+	@grep -m 1 "^error: pipe 1's quad of tile [0-9]* (bank 2) has no result" $(VERIFY_CASES)/run_unbounded/run_limit.log
+
+	@echo "== register bridge whose read data is cleared by the core reset"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/read_data_cleared patch tests/cases/reset_bridge_read_data_cleared.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/read_data_cleared,cut_read,$(VERIFY_CASES)/read_data_cleared/cut_read.log)
+	@grep -m 1 '^error: a read of ID cut by rst_n [0-9.]* ns after its address phase ended OKAY with 00000000' \
+		$(VERIFY_CASES)/read_data_cleared/cut_read.log
+
 	@echo "== bank pipeline held while its write buffers drain"
 	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/bank_drain_on_hold patch tests/cases/bank_drain_on_hold.patch
 	@! ( $(call bank_bench_runs,$(VERIFY_CASES)/bank_drain_on_hold/rtl,$(VERIFY_CASES)/bank_drain_on_hold,random:1:) )
