@@ -74,7 +74,6 @@ module zsc_bank_victim
   logic ask_marked;
   logic ask_wants_writeback;
   logic [SLOTS-1:0] other_now;
-  logic other_busy_now;
   logic drained;
 
   logic ask_plane;
@@ -108,7 +107,9 @@ module zsc_bank_victim
   // A slot marked by a command has no other victim to fall back on, so it is not picked
   // between quads: new quads are held out of stage T while the quads, writes and parked
   // quads that refer to its tile drain, and then until its eviction starts. Nothing can
-  // match or lock it meanwhile, so the eviction ends within a bounded time.
+  // match or lock it meanwhile, so the eviction ends within a bounded time. A refusal by the
+  // scoreboard, while the other plane of the tile is busy, goes back to the drain with the
+  // hold kept.
   assign drain = state == SCAN && need[scan_plane] && by_mark
                  && valid[scan_plane][candidate] && present[scan_plane][candidate]
                  && !(wants_writeback && writeback_busy);
@@ -125,7 +126,6 @@ module zsc_bank_victim
   assign other_plane = !ask_plane;
   assign other_busy = |(probe_match[other_plane] & other_state);
   assign other_now = (valid[other_plane] & ~present[other_plane]) | lock[other_plane];
-  assign other_busy_now = |(probe_match[other_plane] & other_now);
 
   // a lookup that matches the victim before the reply cancels the eviction;
   // an agreed eviction starts in the next cycle, in which the slot is hidden
@@ -134,8 +134,7 @@ module zsc_bank_victim
   assign ask_locked = lock[ask_plane][ask_slot];
   assign go = reply_valid && reply_agree && !cancelled && !ask_matched && !ask_locked;
   assign ask_wants_writeback = dirty[ask_plane][ask_slot] && !drop_marked[ask_plane][ask_slot];
-  assign drained = !ask_matched && !ask_locked && !other_busy_now
-                   && !(ask_wants_writeback && writeback_busy);
+  assign drained = !ask_matched && !ask_locked && !(ask_wants_writeback && writeback_busy);
 
   assign drop[PLANE_DEPTH] = state == DROP && ask_plane == PLANE_DEPTH;
   assign drop[PLANE_STENCIL] = state == DROP && ask_plane == PLANE_STENCIL;
