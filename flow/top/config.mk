@@ -43,6 +43,7 @@ export COUNTER_EVENT_GROUP = u_event_stage.* u_scoreboard.stencil_wait_q*
 export COUNTER_EVENT_SPAN = 60
 export COUNTERS_GROUP = u_regfile.hits_q* u_regfile.misses_q* u_regfile.stencil_waits_q*
 export COUNTERS_SPAN = 60
+export COUNTERS_EDGE_CLEARANCE = 15
 export COUNTERS_BAND_HEIGHT = 24
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/partitions.tcl
 export MACRO_ORIENTATION = R0

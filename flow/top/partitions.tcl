@@ -140,8 +140,12 @@ hold_group counter_event $::env(COUNTER_EVENT_GROUP) $counter_west $counter_east
 # counter spread over the west block's whole width (0.6 to 291 um) and its
 # carry ran east and back: u_event_stage.q[9] to u_regfile.hits_q[63] took
 # 110 ps of repeaters before the carry and missed by 33 ps in the flow.
-set counters_east [expr { $counter_west + round($::env(COUNTERS_SPAN) * $units) }]
-hold_group counters $::env(COUNTERS_GROUP) $counter_west $counters_east \
+# The band keeps clear of the west edge, whose AHB-Lite and scan pins (108
+# of them between y 120 and 160 um) reach the core through it: against the
+# edge, detailed routing was left with 410 violations at x 0 to 10 um.
+set counters_west [expr { $counter_west + round($::env(COUNTERS_EDGE_CLEARANCE) * $units) }]
+set counters_east [expr { $counters_west + round($::env(COUNTERS_SPAN) * $units) }]
+hold_group counters $::env(COUNTERS_GROUP) $counters_west $counters_east \
   $::env(GROUP_BAND_HEIGHT) $::env(COUNTERS_BAND_HEIGHT)
 
 # The strips above and below the partitions keep rows for repeaters next to
