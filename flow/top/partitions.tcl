@@ -150,27 +150,39 @@ hold_group counters $::env(COUNTERS_GROUP) $counters_west $counters_east \
 
 # The strips above and below the partitions keep rows for repeaters next to
 # the partitions' pins, but a low density limit through global placement
-# keeps the hub's logic from thinning out along them. The writeback
-# group's stretch of the north strip keeps its full rows.
+# keeps the hub's logic from thinning out along them. The stretches of the
+# north strip under the writeback group and under the counters' bands keep
+# their full rows: with the limit over the counters' band, global placement
+# found 125 of the 183 um2 that its cells need.
 set strip_density $::env(STRIP_DENSITY)
+set full_rows [list [list $west $east] [list $counter_west $counters_east]]
 foreach name $order {
   set box [[find_partition $name] getBBox]
-  set spans [list [list [$box xMin] [$box xMax]]]
   foreach { y_low y_high } [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
+    set spans [list [list [$box xMin] [$box xMax]]]
     if { $y_low == [$box yMax] } {
-      set spans {}
-      if { $west > [$box xMin] } {
-        lappend spans [list [$box xMin] [expr { min($west, [$box xMax]) }]]
-      }
-      if { $east < [$box xMax] } {
-        lappend spans [list [expr { max($east, [$box xMin]) }] [$box xMax]]
+      foreach cut $full_rows {
+        lassign $cut cut_low cut_high
+        set kept {}
+        foreach span $spans {
+          lassign $span x_low x_high
+          if { $cut_low > $x_low } {
+            lappend kept [list $x_low [expr { min($cut_low, $x_high) }]]
+          }
+          if { $cut_high < $x_high } {
+            lappend kept [list [expr { max($cut_high, $x_low) }] $x_high]
+          }
+        }
+        set spans $kept
       }
     }
     foreach span $spans {
       lassign $span x_low x_high
+      if { $x_high <= $x_low } {
+        continue
+      }
       create_blockage -region [list [expr { $x_low / double($units) }] [expr { $y_low / double($units) }] \
         [expr { $x_high / double($units) }] [expr { $y_high / double($units) }]] -max_density $strip_density
     }
   }
 }
-
