@@ -63,7 +63,7 @@ scan-shift-case: $(call check_netlist,bank) $(SCAN_MODELS)
 	@mkdir -p $(CHECKS)/scan/case
 	@tclsh tests/cases/scan_bypassed_flop.tcl $< $(call check_chains,bank) 0 1000 $(CHECKS)/scan/case/zsc_bank.v
 	@! ( $(call scan_shift,bank,2,$(CHECKS)/scan/case/zsc_bank.v,$(call check_chains,bank),,$(CHECKS)/scan/case/bank.log) )
-	@grep -q '^error: chain 0: .* it shows scan_in\[0\] after [0-9]* cycles$$' $(CHECKS)/scan/case/bank.log
+	@grep -Eq '^error: chain 0: .* it shows scan_in\[0\]( inverted)? after [0-9]+ cycles$$' $(CHECKS)/scan/case/bank.log
 	@echo "the bypassed flop was found"
 
 # channels between the top's partitions; the hub between bank 1 and the codec holds the top's logic
