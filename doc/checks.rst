@@ -398,12 +398,14 @@ the codec at 9:8).
 ``make scan-shift-case`` writes a copy of the bank's netlist in which flop
 1000 of chain 0 takes the scan input of flop 999
 (``tests/cases/scan_bypassed_flop.tcl``), and passes only if the check
-fails on it with the bypass found:
+fails on it with the bypass found, the pattern one cycle early and, where
+the two flops differ in polarity, inverted (the placed bank of release
+1.0.2):
 
 .. code-block:: text
 
-   error: chain 0: 123 of 256 bits wrong at scan_out[0] after 3479 flops;
-   it shows scan_in[0] after 3478 cycles
+   error: chain 0: 123 of 256 bits wrong at scan_out[0] after 3480 flops;
+   it shows scan_in[0] inverted after 3479 cycles
 
 Flat timing
 -----------
