@@ -118,9 +118,13 @@ export PARTITION_REGISTER_MEAN = u_bank0 212.5 u_bank1 212.5 u_bank2 212.5 u_ban
 # its margin for coupling and variation; on layout T4 the ECO stage put
 # 2,025 buffers on 1,470 such ends where none failed, and the tree step
 # 2,503 on 1,886 ends within 10 ps. A margin just under zero ends the
-# padding, and the tree step keeps 5 ps for what routing takes away.
+# padding, and the tree step keeps 5 ps for what routing takes away. The
+# repairs on the routed wires keep 10 ps: on layout V4 sign-off's fast
+# corner read 16 scan inputs up to 8.8 ps worse than the ECO stage did
+# (u_crossbar.xq_depth[278] SI, +5.6 ps in the stage, -3.2 ps at sign-off),
+# where the ends of a path hang from different branches of the tree.
 export HOLD_SLACK_MARGIN = 5
-export ECO_HOLD_MARGIN = -0.01
+export ECO_HOLD_MARGIN = 10
 
 # Three ECO rounds at the top, then a pass on slew and load limits alone:
 # the third round, chasing the last picoseconds of the setup margin, added
