@@ -111,7 +111,13 @@ Layout runs
      - global placement stopped, the band's rows at 146.7% (GPL-0301)
    * - V4
      - full rows under the bands
-     - flow +25.95 ps setup, +5.58 ps hold; 41,016 cells; SLVT 13.8%
+     - flow +25.95 ps setup, +5.58 ps hold; 41,016 cells; SLVT 13.8%.
+       Whole run: hold at FF -3.2 ps on 16 scan inputs, every other
+       check that ran passed (stopped after the mutants check)
+   * - V5
+     - routed repairs keep 10 ps of hold
+     - flow +21.51 ps setup, +10.12 ps hold; 44,304 cells; SLVT 12.8%;
+       whole run below
 
 V1's worst path ran from ``u_event_stage.q[9]`` through eight inverters
 (110 ps of wire) to the low bits of bank 1's hit counter, then through the
@@ -125,7 +131,89 @@ into the 7 um column west of bank 0, where the west edge's pins come in.
 The stretch of the strip under both bands now keeps full rows (V4), as the
 writeback group's stretch does.
 
+V4's whole run (``make signoff SIGNOFF_CORES=10`` at ``cab5a41``) failed
+the slack check on hold at the fast corner, in both modes:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.003209 ns (at least 0),
+   g_pipe[3].u_return_path.tag_q[43]$_DFFE_PP_/QN to u_crossbar.xq_depth[278]$_DFF_P_/SI;
+   16 of 14889 endpoints miss, by 0.01741 ns in all
+
+The path is a scan input that already holds three hold buffers; its
+capture register hangs from another branch of the tree, 84 ps later than
+its launch register at the fast corner. The ECO stage read +5.58 ps for the
+worst hold on the same database and, with its margin just under zero,
+padded nothing. The routed repair and the ECO stage now keep 10 ps (V5).
+
 Whole runs
 ----------
 
-Pending.
+The whole runs are recorded (``--record``), one at a time. The bank and the
+codec ran inside ``make signoff SIGNOFF_CORES=10`` at ``cab5a41``. That
+command was stopped after V4's top had failed, and the top's whole run on
+V5 ran at ``fe91c93`` as the same command that ``make signoff`` gives it
+(``signoff run signoff/zsc_top.toml -j 11 --record``), followed by the make
+targets of the chain's later steps. The partitions' layouts and
+configurations did not change between the two commits. Excerpts stand in
+``runs/signoff/recorded_1.0.2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup / hold
+     - Power
+   * - bank
+     - SIGNOFF PASS, 27 passed
+     - +25.1 / +8.4 ps
+     - 32.2 mW
+   * - codec
+     - SIGNOFF PASS, 27 passed
+     - +48.7 / +9.6 ps
+     - 33.1 mW
+   * - top, layout V5
+     - SIGNOFF FAIL, 28 passed, drc failed
+     - +6.9 / +1.5 ps
+     - 175.36 mW
+   * - ECO 1, ECO 2
+     - not run
+     -
+     -
+
+ECO 1 and ECO 2 were laid out by their scripts on V5 (patches of 30 gates,
+and of 20 gates and 4 flops, 0 and 78 repeaters), but their whole runs did
+not run.
+
+The top's drc check failed on rule M4.S.2 (M4 spacing, 40 nm):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5116 s
+   fail rule/M4.S.2: 14 of 'Min. horizontal spacing between M4 : 40nm' at
+   (270.26, 115.60) in zsc_top, (270.23, 115.60) in zsc_top,
+   (270.23, 117.90) in zsc_top and 11 more; stock blocks have none
+   note: the deck ran on 272 of the die's 1360 windows; --seed draws others
+
+The markers stand at x 270.23 to 270.26 um (y 115.6 to 120.2 um) and at
+x 633.40 to 633.42 um (y 39.2 to 46.5 um), on the west edge of the odd
+SRAMs of bank 1 and bank 3 (``u_depth_odd`` and ``u_stencil_odd`` at
+x 120.494 um in the bank). They are inside the partition's own layout, in
+windows that the bank's whole run did not draw (37 of 182). Their cause was
+not read, and the fix is open. The top's worst setup path runs from
+``u_regfile.cfg_data_q[20]`` to ``u_bank3`` (+6.9 ps) and its worst hold
+path from ``u_writeback_bus.data_q[62]`` to ``data_q[189]`` (+1.5 ps),
+where the flow's ECO stage read +21.5 and +10.1 ps; that difference was not
+read either.
+
+The final checks on V5 passed (``make final-checks``: flat timing, worst
+setup +3.6 ps from ``u_regfile.cfg_data_q[20]`` to bank 3's
+``cfg_in_data[20]`` and worst hold +1.5 ps, both in func mode; clock skew;
+scan shift through every chain; floorplan and outline with its bad case;
+channels, widest 3.996 um; SLVT share of the bank, codec and top), and so
+did the ECO checks on V5's revisions (``make eco-checks``: the bench cases
+of both revisions, ECO 2's scan shift, the SLVT share of both, 12.8% and
+12.7%). Not run on V5: the whole runs of ECO 1 and ECO 2, the revisions'
+view checks, the recovery checks, the abstract check against release 1.0.1
+and the hand-off views.

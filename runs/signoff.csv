@@ -2,19 +2,19 @@ name,figure,value
 zsc_bank,bench_bank_quads_per_cycle,1
 zsc_bank,bench_hit_latency_cycles,8
 zsc_bank,bench_shared_bank_quads_per_cycle,1
-zsc_bank,cell_area_um2,5463.02
-zsc_bank,core_area_um2,17015
-zsc_bank,die_area_um2,17323
+zsc_bank,cell_area_um2,5485.59
+zsc_bank,core_area_um2,17048.7
+zsc_bank,die_area_um2,17357
 zsc_bank,excepted_endpoints,8
 zsc_bank,exceptions,6
-zsc_bank,hold_slack_ns,0.010371
+zsc_bank,hold_slack_ns,0.008375
 zsc_bank,max_delays_ns,1
 zsc_bank,period_ns,1
-zsc_bank,power_mw,32.2376
-zsc_bank,setup_slack_ns,0.035845
-zsc_bank,synth_cells,32080
-zsc_bank,timed_endpoints,29472
-zsc_bank,wire_length_um,330499
+zsc_bank,power_mw,32.1977
+zsc_bank,setup_slack_ns,0.025121
+zsc_bank,synth_cells,32245
+zsc_bank,timed_endpoints,29480
+zsc_bank,wire_length_um,324292
 zsc_codec,bench_bank_quads_per_cycle,1
 zsc_codec,bench_hit_latency_cycles,8
 zsc_codec,bench_shared_bank_quads_per_cycle,1
@@ -26,7 +26,7 @@ zsc_codec,exceptions,6
 zsc_codec,hold_slack_ns,0.009579
 zsc_codec,max_delays_ns,1
 zsc_codec,period_ns,1
-zsc_codec,power_mw,33.1177
+zsc_codec,power_mw,33.1024
 zsc_codec,setup_slack_ns,0.048675
 zsc_codec,synth_cells,34664
 zsc_codec,timed_endpoints,37690
@@ -34,19 +34,19 @@ zsc_codec,wire_length_um,427391
 zsc_top,bench_bank_quads_per_cycle,1
 zsc_top,bench_hit_latency_cycles,8
 zsc_top,bench_shared_bank_quads_per_cycle,1
-zsc_top,cell_area_um2,5607.72
-zsc_top,core_area_um2,126150
-zsc_top,die_area_um2,127177
+zsc_top,cell_area_um2,5492.77
+zsc_top,core_area_um2,126365
+zsc_top,die_area_um2,127394
 zsc_top,excepted_endpoints,3542
 zsc_top,exceptions,28
-zsc_top,hold_slack_ns,0.001387
+zsc_top,hold_slack_ns,0.001496
 zsc_top,max_delays_ns,1
 zsc_top,period_ns,1
-zsc_top,power_mw,175.606
-zsc_top,setup_slack_ns,0.014789
-zsc_top,synth_cells,23029
-zsc_top,timed_endpoints,31208
-zsc_top,wire_length_um,1.05687e+06
+zsc_top,power_mw,175.361
+zsc_top,setup_slack_ns,0.006933
+zsc_top,synth_cells,23543
+zsc_top,timed_endpoints,31274
+zsc_top,wire_length_um,1.06649e+06
 zsc_top-eco1,bench_bank_quads_per_cycle,1
 zsc_top-eco1,bench_hit_latency_cycles,8
 zsc_top-eco1,bench_shared_bank_quads_per_cycle,1
