@@ -200,8 +200,13 @@ The markers stand at x 270.23 to 270.26 um (y 115.6 to 120.2 um) and at
 x 633.40 to 633.42 um (y 39.2 to 46.5 um), on the west edge of the odd
 SRAMs of bank 1 and bank 3 (``u_depth_odd`` and ``u_stencil_odd`` at
 x 120.494 um in the bank). They are inside the partition's own layout, in
-windows that the bank's whole run did not draw (37 of 182). Their cause was
-not read, and the fix is open. The top's worst setup path runs from
+windows that the bank's whole run did not draw (37 of 182). At the first,
+the bank's GDS and DEF show net ``net5033`` (``hold5684`` to
+``u_depth_odd.u_ram`` pin ``wd_in[108]``) on M4 from x 120.381 to
+120.518 um at y 111.55 to 111.58 um, and a VDD stripe's VIA45 whose M4
+landing starts at x 120.544 um on the same track, 26 nm away; the router
+reported no violation in the bank. The other markers were not read, and
+the fix is open. The top's worst setup path runs from
 ``u_regfile.cfg_data_q[20]`` to ``u_bank3`` (+6.9 ps) and its worst hold
 path from ``u_writeback_bus.data_q[62]`` to ``data_q[189]`` (+1.5 ps),
 where the flow's ECO stage read +21.5 and +10.1 ps; that difference was not
