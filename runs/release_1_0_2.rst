@@ -219,6 +219,27 @@ scan shift through every chain; floorplan and outline with its bad case;
 channels, widest 3.996 um; SLVT share of the bank, codec and top), and so
 did the ECO checks on V5's revisions (``make eco-checks``: the bench cases
 of both revisions, ECO 2's scan shift, the SLVT share of both, 12.8% and
-12.7%). Not run on V5: the whole runs of ECO 1 and ECO 2, the revisions'
-view checks, the recovery checks, the abstract check against release 1.0.1
-and the hand-off views.
+12.7%). The abstract check against release 1.0.1 (``make
+abstract-release-checks``) failed on all three revisions:
+
+.. code-block:: text
+
+   error: zsc_top SIZE: 791.64 BY 160.65 in the reference, 792.99 BY 160.65 in the new abstract
+   error: zsc_top pin l2_rdata[0]: shapes differ, moved by (0.816, 0) um
+
+The bank's outline is derived from its cell area, and the mended bank is
+137.754 um wide against release 1.0.1's 137.484 um (``SIZE`` of the two
+abstracts), which moves every partition east of bank 0 and the pins above
+them. The bank's outline has to be held to release 1.0.1's; that is open.
+The top's view checks (``make view-checks-top``) passed the abstract
+against the DEF and the stand-alone constraints' reproduction, but the
+timing model check failed on one row, and the stand-alone constraints' bad
+case, which the check refused, did not show both rows that the case
+expects:
+
+.. code-block:: text
+
+   SS     quad     inputs   setup        773.66       768.23        +5.43  quad_state[1] / quad_state[3]            FAIL
+
+Not run on V5: the whole runs of ECO 1 and ECO 2, the revisions' view
+checks, the recovery checks and the hand-off views.
