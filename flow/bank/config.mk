@@ -17,6 +17,8 @@ TYPICAL_MACRO_LIB_FILES = $(SLOW_MACRO_LIB_FILES)
 
 # floorplan
 export START_UTILIZATION = 50
+# the outline of release 1.0.1, which the top's floorplan and the abstract keep
+export PARTITION_WIDTH = 137.484
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/partition_outline.tcl
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bank/macros.tcl

@@ -8,6 +8,11 @@
 # Each is replaced by two single-cut VIA45, one at the lower and one at the
 # upper edge of the pin, so that each pad is 24 nm high, its edges on the
 # 24 nm grid of M4, and the two pads 48 nm apart.
+#
+# The signal pins are on the memory's M4 at its pin edge (west in R0, east
+# mirrored), and their wires end up to 48 nm inside it. A strap that crosses
+# the memory within 100 nm of that edge gets no via, since its pad would
+# stand within M4's spacing of those wire ends.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -21,6 +26,7 @@ set m4 [$tech findLayer M4]
 set pin_height [expr {round(96 * $nm)}]
 set pad_half [expr {round(12 * $nm)}]
 set grid [expr {round(24 * $nm)}]
+set edge_keep [expr {round(100 * $nm)}]
 
 set memories {}
 foreach inst [$block getInsts] {
@@ -31,6 +37,8 @@ foreach inst [$block getInsts] {
 
 set replaced 0
 set added 0
+set skipped 0
+array set kept {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
@@ -72,8 +80,19 @@ foreach net_name {VDD VSS} {
       if { $y0 % $grid != 0 } {
         error "pdn_sram_vias: pin edge at $y0 over [$over getName] is off the 24 nm grid of M4"
       }
+      set box [$over getBBox]
+      if { [string match MY* [$over getOrient]] || [$over getOrient] == "R180" } {
+        set edge_distance [expr {[$box xMax] - $xc}]
+      } else {
+        set edge_distance [expr {$xc - [$box xMin]}]
+      }
       odb::dbSBox_destroy $sbox
+      if { $edge_distance < $edge_keep } {
+        incr skipped
+        continue
+      }
       incr replaced
+      set kept([$over getName],$net_name) 1
       foreach y [list [expr {$y0 + $pad_half}] [expr {$y1 - $pad_half}]] {
         odb::dbSBox_create $swire $single_via $xc $y STRIPE
         incr added
@@ -85,4 +104,12 @@ foreach net_name {VDD VSS} {
 if { $replaced == 0 } {
   error "pdn_sram_vias: no grid via on an SRAM pin was found"
 }
-puts "pdn_sram_vias: $replaced vias on SRAM supply pins replaced by $added single-cut vias"
+foreach inst $memories {
+  foreach net_name {VDD VSS} {
+    if { ![info exists kept([$inst getName],$net_name)] } {
+      error "pdn_sram_vias: [$inst getName] has no $net_name via left away from its pin edge"
+    }
+  }
+}
+puts "pdn_sram_vias: $replaced vias on SRAM supply pins replaced by $added single-cut vias,\
+  $skipped within [expr {$edge_keep / $nm}] nm of a memory's pin edge left out"
