@@ -70,7 +70,9 @@ $(foreach revision,$(STANDALONE_REVISIONS),$(eval $(call standalone_check,$(revi
 
 sdc-reproduce: $(addprefix sdc-reproduce-,$(STANDALONE_REVISIONS))
 
-# the base top's slow-corner constraints with the quad input budget 10 ps later
+# the base top's slow-corner constraints with the quad input budget 10 ps later; the reference
+# arrival row finds the move, and the setup row only where the layout's worst setup path starts
+# at a quad input, so the case asks for the first and the report's verdict
 STANDALONE_CASE := $(STANDALONE_SDC)/case
 sdc-reproduce-case: $(call standalone_files,top,SS) $(STANDALONE_SDC)/top/reproduce_shift_SS.txt \
 		tests/cases/sdc_budget_moved.tcl scripts/sdc_reproduce.tcl scripts/sdc_reproduce_report.py
@@ -82,5 +84,5 @@ sdc-reproduce-case: $(call standalone_files,top,SS) $(STANDALONE_SDC)/top/reprod
 	@! ( $(call standalone_report,top,top with the quad input budget moved,$(STANDALONE_CASE),SS,$(STANDALONE_CASE)/reproduce.txt) )
 	@cat $(STANDALONE_CASE)/reproduce.txt
 	@grep -Eq '^func +SS +clk .* FAIL ' $(STANDALONE_CASE)/reproduce.txt
-	@grep -Eq '^func +SS +setup .* FAIL$$' $(STANDALONE_CASE)/reproduce.txt
+	@grep -Eq '^SDC REPRODUCTION FAIL: [1-9][0-9]* rows missed, 0 errors$$' $(STANDALONE_CASE)/reproduce.txt
 	@echo "the moved budget was found"
