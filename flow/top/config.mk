@@ -35,6 +35,8 @@ export DIE_ASPECT_RANGE = 4.75 5.25
 export SOUTH_STRIP_HEIGHT = 3.5
 export NORTH_STRIP_HEIGHT = 30
 export LOGIC_UTILIZATION = 50
+# the die of release 1.0.1, from whose abstract the chip places the top
+export TOP_WIDTH = 791.64
 export WEST_BLOCK_MODULES = u_regfile u_reg_bridge u_ahb_slave u_fabric_reset u_core_reset
 export CHANNEL_WIDTH = 4
 export WRITEBACK_GROUP = u_writeback_bus.east_* u_writeback_bus.data_q*

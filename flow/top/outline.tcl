@@ -118,6 +118,26 @@ set channels [expr { 2 * $::env(CHANNEL_WIDTH) + $east_channel }]
 set core_width [expr { $west_width + $partitions_width + $hub_width + $channels + $site_width }]
 set core_width [expr { ceil($core_width / $site_width) * $site_width }]
 
+# Where TOP_WIDTH fixes the die (the chip places the top from the abstract
+# of its release), the hub takes the width that is left, and the top's own
+# cells may fill it at most one point over LOGIC_UTILIZATION.
+if { [info exists ::env(TOP_WIDTH)] && $::env(TOP_WIDTH) != "" } {
+  set fixed_core [expr { $::env(TOP_WIDTH) - 2 * $margin }]
+  set sites [expr { $fixed_core / $site_width }]
+  if { abs($sites - round($sites)) > 1e-6 } {
+    utl::error FLW 942 "TOP_WIDTH $::env(TOP_WIDTH) leaves a core of $fixed_core um, not whole sites of $site_width um"
+  }
+  set logic_room [expr { $fixed_core - $partitions_width - $channels - $site_width }]
+  set utilization [expr { 100.0 * ($area - $group_area) / ($logic_room * $core_height) }]
+  if { $utilization > $::env(LOGIC_UTILIZATION) + 1.0 } {
+    utl::error FLW 943 [format "the top's cells fill %.2f%% of the rows that a die %s um wide leaves, over %s%% + 1" \
+      $utilization $::env(TOP_WIDTH) $::env(LOGIC_UTILIZATION)]
+  }
+  utl::info FLW 944 [format "die fixed at %s um wide: the top's cells fill %.2f%% of the west block and hub rows (%.2f um wide by their area)" \
+    $::env(TOP_WIDTH) $utilization [expr { $core_width + 2 * $margin }]]
+  set core_width $fixed_core
+}
+
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
