@@ -117,7 +117,18 @@ Layout runs
    * - V5
      - routed repairs keep 10 ps of hold
      - flow +21.51 ps setup, +10.12 ps hold; 44,304 cells; SLVT 12.8%;
-       whole run below
+       whole run below (drc failed)
+   * - V6
+     - the bank's outline held at release 1.0.1's 137.484 x 126 um, and no
+       SRAM supply via within 100 nm of a memory's pin edge (``c9b677e``)
+     - bank: flow +30.10 / +11.77 ps, 37,194 cells, SLVT 1.8%; top: flow
+       +11.44 / +11.25 ps, 45,049 cells, SLVT 11.7%; sign-off slack check
+       +9.2 / +11.5 ps; the top's die 791.91 um wide, so it was not carried
+       on
+   * - V7
+     - the top's die held at release 1.0.1's 791.64 um (``TOP_WIDTH``,
+       ``193acd9``)
+     - below
 
 V1's worst path ran from ``u_event_stage.q[9]`` through eight inverters
 (110 ps of wire) to the low bits of bank 1's hit counter, then through the
@@ -145,6 +156,29 @@ capture register hangs from another branch of the tree, 84 ps later than
 its launch register at the fast corner. The ECO stage read +5.58 ps for the
 worst hold on the same database and, with its margin just under zero,
 padded nothing. The routed repair and the ECO stage now keep 10 ps (V5).
+
+V5's drc markers (section Whole runs) came from the bank's outline, which
+followed its cell area. At 137.754 um the east SRAM column stood 0.27 um
+further east under the M5 straps, whose pitch runs from the core's west
+edge, so a VDD strap crossed the odd SRAMs 38 nm inside their pin edge and
+its via's M4 landing stood 26 nm from a signal wire's end. At release
+1.0.1's 137.484 um the nearest via on that edge is 116 nm inside it. The
+bank's width is now fixed (``PARTITION_WIDTH``), with a check that its
+cells still fit (50.09% of the core against a sizing target of 50%), and
+the via step leaves out any via within 100 nm of a memory's pin edge; it
+left out none on V6. V6's top die still followed the top's own cell area,
+which the crossbar's run limit grew by 21 um2, so it came out 0.27 um wider
+than release 1.0.1's and the partitions east of bank 1 moved with the pins
+above them. The die is now fixed as well (``TOP_WIDTH``): the hub takes
+the width that is left, and the top's cells fill 50.20% of the west block's
+and the hub's rows against 50%, so every partition and every pin stands
+where release 1.0.1 has them.
+
+V7 was first built by two makes at once, since a script that was to start
+the ECO layouts after the top's layout read the status file of the
+previous layout and started at once; the two raced on the top's stage
+files and one stopped in detailed routing. Every result of the top was
+removed and V7 was built again from synthesis by one make.
 
 Whole runs
 ----------

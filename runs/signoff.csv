@@ -2,19 +2,19 @@ name,figure,value
 zsc_bank,bench_bank_quads_per_cycle,1
 zsc_bank,bench_hit_latency_cycles,8
 zsc_bank,bench_shared_bank_quads_per_cycle,1
-zsc_bank,cell_area_um2,5485.59
-zsc_bank,core_area_um2,17048.7
-zsc_bank,die_area_um2,17357
+zsc_bank,cell_area_um2,5485.58
+zsc_bank,core_area_um2,17015
+zsc_bank,die_area_um2,17323
 zsc_bank,excepted_endpoints,8
 zsc_bank,exceptions,6
-zsc_bank,hold_slack_ns,0.008375
+zsc_bank,hold_slack_ns,0.011779
 zsc_bank,max_delays_ns,1
 zsc_bank,period_ns,1
-zsc_bank,power_mw,32.1977
-zsc_bank,setup_slack_ns,0.025121
+zsc_bank,power_mw,32.2102
+zsc_bank,setup_slack_ns,0.029057
 zsc_bank,synth_cells,32245
 zsc_bank,timed_endpoints,29480
-zsc_bank,wire_length_um,324292
+zsc_bank,wire_length_um,318978
 zsc_codec,bench_bank_quads_per_cycle,1
 zsc_codec,bench_hit_latency_cycles,8
 zsc_codec,bench_shared_bank_quads_per_cycle,1
