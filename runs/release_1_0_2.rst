@@ -183,97 +183,120 @@ removed and V7 was built again from synthesis by one make.
 Whole runs
 ----------
 
-The whole runs are recorded (``--record``), one at a time. The bank and the
-codec ran inside ``make signoff SIGNOFF_CORES=10`` at ``cab5a41``. That
-command was stopped after V4's top had failed, and the top's whole run on
-V5 ran at ``fe91c93`` as the same command that ``make signoff`` gives it
-(``signoff run signoff/zsc_top.toml -j 11 --record``), followed by the make
-targets of the chain's later steps. The partitions' layouts and
-configurations did not change between the two commits. Excerpts stand in
-``runs/signoff/recorded_1.0.2/``.
+The whole runs are recorded (``--record``) and ran one at a time, each as
+the command that ``make signoff`` gives it (``signoff run CONFIG -j N
+--record``), followed by the make targets of the chain's later steps on the
+same build. Excerpts stand in ``runs/signoff/recorded_1.0.2/``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Commit
      - Verdict
      - Setup / hold
      - Power
-   * - bank
+   * - bank, layout V6 (kept in V7)
+     - ``75a83e4``
      - SIGNOFF PASS, 27 passed
-     - +25.1 / +8.4 ps
+     - +29.1 / +11.8 ps
      - 32.2 mW
-   * - codec
+   * - codec (layout unchanged since)
+     - ``cab5a41``
      - SIGNOFF PASS, 27 passed
      - +48.7 / +9.6 ps
      - 33.1 mW
    * - top, layout V5
+     - ``fe91c93``
      - SIGNOFF FAIL, 28 passed, drc failed
      - +6.9 / +1.5 ps
      - 175.36 mW
-   * - ECO 1, ECO 2
+   * - top, layout V7
+     - ``193acd9``
+     - SIGNOFF PASS, 29 passed
+     - +23.4 / +10.4 ps
+     - 175.31 mW
+   * - ECO 1 on V7
+     - ``3c9caa4``
+     - not ended
+     - whole run not ended
+     - 
+   * - ECO 2 on V7
+     -
      - not run
      -
      -
 
-ECO 1 and ECO 2 were laid out by their scripts on V5 (patches of 30 gates,
-and of 20 gates and 4 flops, 0 and 78 repeaters), but their whole runs did
-not run.
+V7's worst setup path at the slow corner runs from the quad input
+``quad_valid[1]`` to ``g_pipe[1].u_pipe_input.head_depth_q[77]``
+(+23.4 ps), and its worst hold path at the fast corner is a scan input in
+``func`` mode, from ``u_regfile.stencil_waits_q[32]`` to
+``u_regfile.misses_q[36]`` (+10.4 ps). The flow's ECO stage read +11.48 ps
+setup and +10.71 ps hold on the same database; V5's gap to sign-off
+(+21.5 against +6.9 ps) did not recur, and its cause was not read. The drc
+check drew 272 of the top's 1,360 windows and found no marker of a judged
+rule; V5's markers stood in the bank's layout, whose outline V6 returned to
+release 1.0.1's (section Layout runs).
 
-The top's drc check failed on rule M4.S.2 (M4 spacing, 40 nm):
+ECO 1 and ECO 2 were laid out by their scripts on V7 (``make layout-eco2``
+at ``193acd9``). ECO 1's patch is 29 gates, proved after one attempt with
+no point differing, with no repeater and no cell set to SLVT; the flow read
++24.84 / +10.75 ps. ECO 2's patch is 20 gates and 4 flops, proved after
+five attempts (each attempt's counterexamples become patterns of the next;
+the tool allows six), with 76 repeaters, 22 of them isolating existing
+drivers, and no cell set to SLVT; the flow read +24.16 / +10.76 ps. The
+456 spare cells pass through both patches.
 
-.. code-block:: text
+Own checks on V7 and its revisions (``make final-checks``, ``make
+eco-checks``, ``make view-checks-top``, ``make abstract-release-checks``
+and the recovery checks of the base at ``3c9caa4``):
 
-   FAIL  drc          3 of 4 items passed, 5116 s
-   fail rule/M4.S.2: 14 of 'Min. horizontal spacing between M4 : 40nm' at
-   (270.26, 115.60) in zsc_top, (270.23, 115.60) in zsc_top,
-   (270.23, 117.90) in zsc_top and 11 more; stock blocks have none
-   note: the deck ran on 272 of the die's 1360 windows; --seed draws others
+.. list-table::
+   :header-rows: 1
 
-The markers stand at x 270.23 to 270.26 um (y 115.6 to 120.2 um) and at
-x 633.40 to 633.42 um (y 39.2 to 46.5 um), on the west edge of the odd
-SRAMs of bank 1 and bank 3 (``u_depth_odd`` and ``u_stencil_odd`` at
-x 120.494 um in the bank). They are inside the partition's own layout, in
-windows that the bank's whole run did not draw (37 of 182). At the first,
-the bank's GDS and DEF show net ``net5033`` (``hold5684`` to
-``u_depth_odd.u_ram`` pin ``wd_in[108]``) on M4 from x 120.381 to
-120.518 um at y 111.55 to 111.58 um, and a VDD stripe's VIA45 whose M4
-landing starts at x 120.544 um on the same track, 26 nm away; the router
-reported no violation in the bank. The other markers were not read, and
-the fix is open. The top's worst setup path runs from
-``u_regfile.cfg_data_q[20]`` to ``u_bank3`` (+6.9 ps) and its worst hold
-path from ``u_writeback_bus.data_q[62]`` to ``data_q[189]`` (+1.5 ps),
-where the flow's ECO stage read +21.5 and +10.1 ps; that difference was not
-read either.
+   * - Check
+     - Result
+   * - floorplan and outline, with the outline's bad case
+     - pass
+   * - scan shift through every chain of every level, and ECO 2's
+     - pass
+   * - channels
+     - pass, widest plain channel 3.996 um
+   * - clock skew
+     - pass: at SS the codec's mean register stands 14.5 ps after the
+       top's, the banks' -9.3 to +9.0 ps
+   * - SLVT share of the final netlists
+     - pass: bank 1.8%, codec 2.2%, top 11.9%, ECO 1 11.9%, ECO 2 11.8%
+   * - flat timing
+     - FAIL: func SS setup -17.0 ps, 4 endpoints, -61.3 ps in all; hold
+       +10.0 ps; other sessions pass
+   * - ECO bench cases
+     - pass
+   * - the top's abstract against the DEF, with the test chip
+     - pass, with its bad case refused
+   * - the top's timing model against the netlist
+     - pass, within 3.23 ps at every port group and corner, with its bad
+       case refused
+   * - the stand-alone constraints against the sign-off run
+     - pass, within 0.035 ps, with its bad case refused on both rows
+   * - the abstract of the top, ECO 1 and ECO 2 against release 1.0.1's
+     - pass: 2,047 pins equal and the files equal byte for byte; the bad
+       cases refused
+   * - barred cells, spare cells, the base's cells by class, long nets
+     - pass on the base (no barred cell on any level or revision, 456
+       spare cells in 24 groups on the base and both revisions), with each
+       bad case refused; ECO 1's and ECO 2's cells by class not run
 
-The final checks on V5 passed (``make final-checks``: flat timing, worst
-setup +3.6 ps from ``u_regfile.cfg_data_q[20]`` to bank 3's
-``cfg_in_data[20]`` and worst hold +1.5 ps, both in func mode; clock skew;
-scan shift through every chain; floorplan and outline with its bad case;
-channels, widest 3.996 um; SLVT share of the bank, codec and top), and so
-did the ECO checks on V5's revisions (``make eco-checks``: the bench cases
-of both revisions, ECO 2's scan shift, the SLVT share of both, 12.8% and
-12.7%). The abstract check against release 1.0.1 (``make
-abstract-release-checks``) failed on all three revisions:
-
-.. code-block:: text
-
-   error: zsc_top SIZE: 791.64 BY 160.65 in the reference, 792.99 BY 160.65 in the new abstract
-   error: zsc_top pin l2_rdata[0]: shapes differ, moved by (0.816, 0) um
-
-The bank's outline is derived from its cell area, and the mended bank is
-137.754 um wide against release 1.0.1's 137.484 um (``SIZE`` of the two
-abstracts), which moves every partition east of bank 0 and the pins above
-them. The bank's outline has to be held to release 1.0.1's; that is open.
-The top's view checks (``make view-checks-top``) passed the abstract
-against the DEF and the stand-alone constraints' reproduction, but the
-timing model check failed on one row, and the stand-alone constraints' bad
-case, which the check refused, did not show both rows that the case
-expects:
-
-.. code-block:: text
-
-   SS     quad     inputs   setup        773.66       768.23        +5.43  quad_state[1] / quad_state[3]            FAIL
-
-Not run on V5: the whole runs of ECO 1 and ECO 2, the revisions' view
-checks, the recovery checks and the hand-off views.
+The flat timing miss is a path inside the top, from
+``u_core_reset.stage2`` through 15 repeaters and an AND gate to
+``quad_ready[0]`` (and the other three ``quad_ready`` bits), which the
+sign-off run's slack check reads at +31.7 ps (``output_setup/func/SS``).
+The flat check times in the layout tool's timer from the sign-off run's
+written constraints. The output budget's reference is the clock pin of
+``g_pipe[3].u_return_path.mask_q[39]``; in one path report of each timer
+on the top's netlist and parasitics, the layout tool's timer takes that
+reference clock with early delays 71.7 ps shorter than OpenSTA's on the
+same wires, gives back 22.0 ps of reconvergence credit, and ends at
+-17.0 ps, where OpenSTA ends at +32.7 ps without derates. The written
+constraints also carry none of the constraints' derates. No mend was made,
+and the miss stands for release 1.0.2.
