@@ -218,14 +218,19 @@ same build. Excerpts stand in ``runs/signoff/recorded_1.0.2/``.
      - 175.31 mW
    * - ECO 1 on V7
      - ``3c9caa4``
-     - not ended
-     - whole run not ended
-     - 
+     - SIGNOFF PASS, 30 passed
+     - +23.3 / +10.4 ps
+     - 175.31 mW
    * - ECO 2 on V7
      -
      - not run
      -
      -
+
+ECO 1's run counts 29 cells added or moved and proves the final netlist
+equal to the synthesized one. ECO 2's whole run, about 90 minutes like the
+others, was not run before this record was written, so ECO 2's view checks,
+its cells by class and the hand-off views were not run either.
 
 V7's worst setup path at the slow corner runs from the quad input
 ``quad_valid[1]`` to ``g_pipe[1].u_pipe_input.head_depth_q[77]``
@@ -285,7 +290,10 @@ and the recovery checks of the base at ``3c9caa4``):
    * - barred cells, spare cells, the base's cells by class, long nets
      - pass on the base (no barred cell on any level or revision, 456
        spare cells in 24 groups on the base and both revisions), with each
-       bad case refused; ECO 1's and ECO 2's cells by class not run
+       bad case refused; ECO 1's cells by class pass, ECO 2's not run
+       (they read its whole run's power)
+   * - ECO 1's view checks (abstract, model, stand-alone constraints)
+     - pass (``make view-checks-eco1``, model within 3.23 ps)
 
 The flat timing miss is a path inside the top, from
 ``u_core_reset.stage2`` through 15 repeaters and an AND gate to

@@ -50,20 +50,20 @@ zsc_top,wire_length_um,1.06343e+06
 zsc_top-eco1,bench_bank_quads_per_cycle,1
 zsc_top-eco1,bench_hit_latency_cycles,8
 zsc_top-eco1,bench_shared_bank_quads_per_cycle,1
-zsc_top-eco1,cell_area_um2,5610.38
+zsc_top-eco1,cell_area_um2,5474.96
 zsc_top-eco1,core_area_um2,126150
 zsc_top-eco1,die_area_um2,127177
-zsc_top-eco1,eco_cells_added_or_moved,31
+zsc_top-eco1,eco_cells_added_or_moved,29
 zsc_top-eco1,excepted_endpoints,3542
 zsc_top-eco1,exceptions,28
-zsc_top-eco1,hold_slack_ns,0.001382
+zsc_top-eco1,hold_slack_ns,0.01039
 zsc_top-eco1,max_delays_ns,1
 zsc_top-eco1,period_ns,1
-zsc_top-eco1,power_mw,175.609
-zsc_top-eco1,setup_slack_ns,0.013706
-zsc_top-eco1,synth_cells,23331
-zsc_top-eco1,timed_endpoints,31208
-zsc_top-eco1,wire_length_um,1.05691e+06
+zsc_top-eco1,power_mw,175.306
+zsc_top-eco1,setup_slack_ns,0.023326
+zsc_top-eco1,synth_cells,23208
+zsc_top-eco1,timed_endpoints,31274
+zsc_top-eco1,wire_length_um,1.06349e+06
 zsc_top-eco2,bench_bank_quads_per_cycle,1
 zsc_top-eco2,bench_hit_latency_cycles,8
 zsc_top-eco2,bench_shared_bank_quads_per_cycle,1
