@@ -16,13 +16,18 @@ fabric clock and reset, and scan on the west edge.
 Main sizes
 ----------
 
-Every size is worked out by the floorplan step from the netlist and the
-settings below, so it follows the netlist as synthesis changes it. A
-partition's core is as wide as its cells, with each flop counted as the scan
-flop that replaces it, and its SRAMs need at the specification's starting
-utilization, in whole rows of the partition height. The top's die holds the
-partitions in one row, the channels between them, and rows for the top's own
-cells.
+The floorplan step works every size out from the netlist and the settings
+below. A partition's core is as wide as its cells, with each flop counted as
+the scan flop that replaces it, and its SRAMs need at the specification's
+starting utilization, in whole rows of the partition height. The top's die
+holds the partitions in one row, the channels between them, and rows for the
+top's own cells. Since release 1.0.1 the outline is frozen: the bank's width
+is fixed at 137.484 um (``PARTITION_WIDTH``) and the top's die at 791.64 um
+(``TOP_WIDTH``), the hub taking the width that the partitions, the channels
+and the west block leave. The step stops if the cells would fill the bank's
+core, or the top's west block and hub rows, more than one point over the
+starting utilization. The codec's width still follows its netlist, which
+has not changed since release 1.0.1.
 
 .. list-table::
    :header-rows: 1
