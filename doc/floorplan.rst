@@ -415,7 +415,10 @@ The M5 straps cross each SRAM and drop onto its M4 supply pins, through
 two single-cut vias a crossing, one at each edge of the 96 nm pin, so that
 each via's M4 pad is 24 nm high and legal by itself; the SRAMs have no
 layout, and at the top nothing draws their pins under the pads (record
-Top DRC markers and LVS short). The top's
+Top DRC markers and LVS short). A strap that crosses an SRAM within 100 nm
+of its pin edge gets no via there, since the pad would stand within M4's
+spacing of the signal wires that end inside that edge; every SRAM keeps
+vias of both supplies on its other crossings (record Release 1.0.2). The top's
 M6 straps over a partition belong to a grid of their own around the
 partition (1 um halo), which also joins them to the M7 straps above. Each
 crossing of such an M6 strap with a partition's M5 pin of the same net
