@@ -300,11 +300,40 @@ The flat timing miss is a path inside the top, from
 ``quad_ready[0]`` (and the other three ``quad_ready`` bits), which the
 sign-off run's slack check reads at +31.7 ps (``output_setup/func/SS``).
 The flat check times in the layout tool's timer from the sign-off run's
-written constraints. The output budget's reference is the clock pin of
-``g_pipe[3].u_return_path.mask_q[39]``; in one path report of each timer
-on the top's netlist and parasitics, the layout tool's timer takes that
-reference clock with early delays 71.7 ps shorter than OpenSTA's on the
-same wires, gives back 22.0 ps of reconvergence credit, and ends at
--17.0 ps, where OpenSTA ends at +32.7 ps without derates. The written
-constraints also carry none of the constraints' derates. No mend was made,
-and the miss stands for release 1.0.2.
+written constraints, which carry the 5% derates. One path report of each
+timer on the same netlists, parasitics and constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading of ``quad_ready[0]``, func SS
+     - OpenSTA (as sign-off)
+     - layout tool's timer (flat check)
+   * - data arrival at the port
+     - 1032.2 ps
+     - 1032.2 ps
+   * - reference clock pin, early / late arrival
+     - 473.1 / 544.0 ps
+     - 473.2 / 544.1 ps
+   * - arrival that the budget counts from
+     - late, 544.0 ps
+     - early, 473.2 ps
+   * - reconvergence credit
+     - none
+     - 22.0 ps
+   * - slack
+     - +31.7 ps
+     - -17.0 ps
+
+The two timers differ only in which arrival of the reference register
+the budget counts from. The layout's own repair read the path at +28.6
+ps in a session on the top's final database with its own constraints,
+because those took the reference at the clock tree step:
+``u_scoreboard.link_q[10]``, as near the mean arrival as the sign-off's
+choice (536.41 against 536.47 ps late in that session), but on the
+branch of the reset synchronizer down to the tree's seventh level, which
+gives back 51.0 ps. The path is long in itself, 485 ps from the clock pin
+to the port. An earlier reading of this record, that the layout tool's
+timer takes the reference 71.7 ps earlier on the same wires and that the
+written constraints carry no derates, was wrong on both counts. No mend
+was made, and the miss stands for release 1.0.2.
