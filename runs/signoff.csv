@@ -67,17 +67,17 @@ zsc_top-eco1,wire_length_um,1.06349e+06
 zsc_top-eco2,bench_bank_quads_per_cycle,1
 zsc_top-eco2,bench_hit_latency_cycles,8
 zsc_top-eco2,bench_shared_bank_quads_per_cycle,1
-zsc_top-eco2,cell_area_um2,5644.89
+zsc_top-eco2,cell_area_um2,5489.72
 zsc_top-eco2,core_area_um2,126150
 zsc_top-eco2,die_area_um2,127177
-zsc_top-eco2,eco_cells_added_or_moved,173
+zsc_top-eco2,eco_cells_added_or_moved,100
 zsc_top-eco2,excepted_endpoints,3558
 zsc_top-eco2,exceptions,28
-zsc_top-eco2,hold_slack_ns,0.01045
+zsc_top-eco2,hold_slack_ns,0.010399
 zsc_top-eco2,max_delays_ns,1
 zsc_top-eco2,period_ns,1
-zsc_top-eco2,power_mw,175.518
-zsc_top-eco2,setup_slack_ns,0.024606
-zsc_top-eco2,synth_cells,23074
-zsc_top-eco2,timed_endpoints,31178
-zsc_top-eco2,wire_length_um,1.09119e+06
+zsc_top-eco2,power_mw,175.319
+zsc_top-eco2,setup_slack_ns,0.023319
+zsc_top-eco2,synth_cells,23437
+zsc_top-eco2,timed_endpoints,31290
+zsc_top-eco2,wire_length_um,1.07006e+06
