@@ -92,14 +92,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=evictions",
-      "+test=formats",
-      "+test=wait_queue",
+      "+test=evictions,parity_room",
+      "+test=formats,stencil_slot_reserve,failed_depth",
+      "+test=wait_queue,park_message,fill_slot_present,command_acks",
       "+test=credits",
       "+test=overtake",
       "+test=window",
       "+test=sharing,run_limit",
-      "+test=commands,command_stream",
+      "+test=commands,command_stream,drain_writeback",
       "+test=registers",
       "+test=core_reset,cut_read",
       "+test=fabric_reset"
