@@ -219,5 +219,45 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@! ( $(call bank_bench_runs,$(VERIFY_CASES)/bank_bypass/rtl,$(VERIFY_CASES)/bank_bypass,random:1:) )
 	@grep -m 1 ': C tests [a-z]* slot [0-9]* pos [0-9]* against a stale word' $(VERIFY_CASES)/bank_bypass/random.log
 
+	@echo "== bank whose park message carries an earlier quad's tile"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/park_tile patch tests/cases/mutant_evict_park_tile_inverted.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/park_tile,park_message,$(VERIFY_CASES)/park_tile/park_message.log)
+	@grep -m 1 '^error: park message 0 of bank 0 carries tile' $(VERIFY_CASES)/park_tile/park_message.log
+
+	@echo "== bank that marks stencil slot 31 present after any beat of slot 31"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/fill_done_slot31 patch tests/cases/mutant_tag_fill_done_slot31.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/fill_done_slot31,fill_slot_present,$(VERIFY_CASES)/fill_done_slot31/fill_slot_present.log)
+	@grep -m 1 '^error: [0-9]* quads of pipe 2 have no result [0-9]* cycles after the stencil fill of tile [0-9]* was let through, so that bank 0 asks for stencil fills again; new tiles [0-9]* and [0-9]* took slots 30 and 31' \
+		$(VERIFY_CASES)/fill_done_slot31/fill_slot_present.log
+
+	@echo "== bank that counts a lone free stencil slot 28 or 29 as two"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/empty_ge2_pair15 patch tests/cases/mutant_tag_empty_ge2_pair15.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/empty_ge2_pair15,stencil_slot_reserve,$(VERIFY_CASES)/empty_ge2_pair15/stencil_slot_reserve.log)
+	@grep -m 1 '^error: [0-9]* quads of pipe 0 have no result [0-9]* cycles after the stencil fill of tile [0-9]* was let through; new tiles [0-9]* and [0-9]* came back to back while stencil slot 29 was the last free one of bank 0' \
+		$(VERIFY_CASES)/empty_ge2_pair15/stencil_slot_reserve.log
+
+	@echo "== bank that counts a stencil write in R against the other SRAM"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/stencil_room patch tests/cases/mutant_datapath_stencil_room_parity.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/stencil_room,parity_room,$(VERIFY_CASES)/stencil_room/parity_room.log)
+	@grep -m 1 '^error: after a flush, stencil tile [0-9]* in L2 (raw) gives pixel .* test parity_room' \
+		$(VERIFY_CASES)/stencil_room/parity_room.log
+
+	@echo "== bank that writes depth when no pixel passes"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/failed_depth patch tests/cases/mutant_datapath_failed_depth_write.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/failed_depth,failed_depth,$(VERIFY_CASES)/failed_depth/failed_depth.log)
+	@grep -m 1 '^error: the flush wrote [0-9]* depth lines of clean tiles' $(VERIFY_CASES)/failed_depth/failed_depth.log
+
+	@echo "== bank that ends a command's drain while its writeback reader is busy"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/drain_writeback patch tests/cases/mutant_datapath_drain_writeback_busy.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/drain_writeback,drain_writeback,$(VERIFY_CASES)/drain_writeback/drain_writeback.log)
+	@grep -m 1 "^error: after a flush that drained tile [0-9]*'s depth plane while tile [0-9]*'s writeback waited" \
+		$(VERIFY_CASES)/drain_writeback/drain_writeback.log
+
+	@echo "== codec that ends a command before its writes are acknowledged"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/pending_toggles patch tests/cases/mutant_codec_pending_toggles.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/pending_toggles,command_acks,$(VERIFY_CASES)/pending_toggles/command_acks.log)
+	@grep -m 1 '^error: when STATUS.BUSY read 0 after a flush, depth tile [0-9]* in L2 (cleared) gives pixel' \
+		$(VERIFY_CASES)/pending_toggles/command_acks.log
+
 	@echo "every bad case was refused"
 TEST_STEPS += bench-bank xcheck verify-cases
