@@ -28,6 +28,27 @@ read_spef $::env(RESULTS_DIR)/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# Output budgets are repaired ECO_OUTPUT_MARGIN ps inside the constraints,
+# where the level asks for it. A budget counts from a reference register
+# near the mean clock arrival, and the timer gives back only the part of
+# the tree that a path shares with it, so sign-off's reference, taken on
+# the final tree, can cost a path tens of picoseconds against the one
+# taken here. The stage writes the constraints that it read.
+set output_margin [expr { [info exists ::env(ECO_OUTPUT_MARGIN)] ? $::env(ECO_OUTPUT_MARGIN) : 0 }]
+if { $output_margin > 0 } {
+  set budgets 0
+  set constraints [open $::env(RESULTS_DIR)/5_route.sdc]
+  foreach line [split [read $constraints] \n] {
+    if { [regexp {^set_output_delay (\S+) (.* -max .*)$} $line -> value rest] } {
+      eval set_output_delay [expr { $value + $output_margin }] $rest
+      incr budgets
+    }
+  }
+  close $constraints
+  utl::info FLW 966 "$budgets output budgets repaired $output_margin ps inside"
+  report_worst_slack -max
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -165,4 +186,8 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if { $output_margin > 0 } {
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
