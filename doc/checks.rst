@@ -329,6 +329,40 @@ at seed 1.
      - ``cut_read``
      - ``error: a read of ID cut by rst_n 7.2 ns after its address phase
        ended OKAY with 00000000``
+   * - ``mutant_evict_park_tile_inverted.patch``: the park message takes
+       the tile of the quad in T only when no quad parks
+     - ``park_message``
+     - ``error: park message 0 of bank 0 carries tile xxxxx; the quad that
+       parked has tile 01680``
+   * - ``mutant_tag_fill_done_slot31.patch``: stencil slot 31 turns
+       present while the fill writer's slot register holds 31
+     - ``fill_slot_present``
+     - ``error: 1 quads of pipe 2 have no result 3001 cycles after the
+       stencil fill of tile 23664 was let through``
+   * - ``mutant_tag_empty_ge2_pair15.patch``: the free-slot count takes a
+       lone free slot 28 or 29 for two
+     - ``stencil_slot_reserve``
+     - ``error: 1 quads of pipe 0 have no result 3001 cycles after the
+       stencil fill of tile 21616 was let through``
+   * - ``mutant_datapath_stencil_room_parity.patch``: a stencil write in R
+       counted against the other SRAM
+     - ``parity_room``
+     - ``error: after a flush, stencil tile 23552 in L2 (raw) gives pixel 0
+       (x 0, y 0) 3c, expected 3d``
+   * - ``mutant_datapath_failed_depth_write.patch``: the depth write enable
+       raised when no pixel passes
+     - ``failed_depth``
+     - ``error: the flush wrote 32 depth lines of clean tiles``
+   * - ``mutant_datapath_drain_writeback_busy.patch``: a command's drain
+       ends while the writeback reader is busy
+     - ``drain_writeback``
+     - ``error: after a flush that drained tile 24080's depth plane while
+       tile 24064's writeback waited``
+   * - ``mutant_codec_pending_toggles.patch``: the codec's command state
+       toggles every cycle while no command starts
+     - ``command_acks``
+     - ``error: when STATUS.BUSY read 0 after a flush, depth tile 20770 in
+       L2 (cleared) gives pixel 8``
 
 The second case is the fault that the bank's ``res_valid`` once had. Only
 the bank output check finds it, since ``result_valid`` stays known at the
@@ -337,6 +371,12 @@ stayed idle. The earlier ``core_reset``, with no AHB-Lite transfer in
 flight at its reset, and the earlier ``fabric_reset``, which lowered
 ``hreset_n`` a fixed time after its write began, pass the first and the
 third reset patches in the four-state simulator.
+
+The seven ``mutant_*`` patches are mutants that the sign-off's draw left
+alive before these runs were written. The sign-off mutated one instance
+(a bank, or the codec) and one copy of an unrolled loop, where a patch
+changes every instance, so each run covers every bank or the bank that
+the draw named.
 
 The drain-on-hold patch also loses the word that D read when an eviction
 read on the other plane falls in a hold, so not every stale word that

@@ -4,7 +4,9 @@ Verification
 The top-level testbench ``zsc_tb`` drives ``zsc_top`` at its ports and
 checks every result and every L2 request against a reference model. The
 model was written from the Upington-ZSC interface specification before the
-RTL was read, and the bench never looks inside the design. It runs in
+RTL was read, and the bench looks inside the design at one place only:
+``park_message`` reads the park messages at each bank's pins, which the
+top does not use. It runs in
 Verilator (``--binary --timing``) and in the four-state simulator, and each
 run ends with ``BENCH PASS`` or with ``BENCH FAIL`` after the first error.
 
@@ -20,7 +22,17 @@ Structure
      - clocks, resets, the design, the per-edge process of the core side,
        the AHB-Lite master and the register helpers
    * - ``tb/zsc_tb_tests.svh``
-     - the twelve runs, one task each
+     - the twelve runs of release 1.0, one task each
+   * - ``tb/zsc_tb_faults.svh``
+     - ``command_stream``, ``run_limit`` and ``cut_read``
+   * - ``tb/zsc_tb_tag_checks.svh``
+     - ``fill_slot_present`` and ``stencil_slot_reserve``
+   * - ``tb/zsc_tb_evict_checks.svh``
+     - ``park_message`` and its monitor of the banks' park messages
+   * - ``tb/zsc_tb_datapath_checks.svh``
+     - ``failed_depth``, ``parity_room`` and ``drain_writeback``
+   * - ``tb/zsc_tb_codec_checks.svh``
+     - ``command_acks``
    * - ``tb/zsc_tb_pkg.sv``
      - types, register addresses and the classes below
    * - ``tb/zsc_ref_model.svh``
@@ -119,15 +131,19 @@ Runs
 Each run is selected with ``+test=NAME``, and ``+test=NAME,NAME`` runs two
 tests one after the other after a single reset. The sign-off bench check
 takes at most twelve runs, so the design description chains
-``command_stream`` after ``commands``, ``run_limit`` after ``sharing`` and
-``cut_read`` after ``core_reset``. ``+seed=N`` changes the random
+``parity_room`` after ``evictions``, ``stencil_slot_reserve`` and
+``failed_depth`` after ``formats``, ``park_message``,
+``fill_slot_present`` and ``command_acks`` after ``wait_queue``,
+``run_limit`` after ``sharing``, ``command_stream`` and
+``drain_writeback`` after ``commands`` and ``cut_read`` after
+``core_reset``. ``+seed=N`` changes the random
 choices (default 1), ``+period_ns`` sets the ``clk`` period (default 1.0),
 ``+max_errors=N`` lets a run go on past the first N-1 errors,
 ``+stall_limit=N`` sets the progress time-out in cycles and ``+trace``
 prints every quad, result, L2 request and AHB-Lite wait state. ``hclk`` runs
 at 2.0 ns with a phase of 0.37 ns. The bench changes its inputs 20% of a
 period after the rising edge, clear of the clock gates inside the design.
-``tools/sim.mk`` builds and runs each of the fifteen tests alone in either
+``tools/sim.mk`` builds and runs each of the twenty-two tests alone in either
 simulator.
 
 .. list-table::
@@ -260,6 +276,45 @@ simulator.
        for ten cycles. Each read ends with a two-cycle ERROR or OKAY with
        0x5A5C0100, and both outcomes occur. Traffic and a flush follow.
      -
+   * - ``park_message``
+     - In every bank, one miss into an empty stage T, then a hit and two
+       misses back to back; each park message must carry the tile of the
+       quad that parked.
+     -
+   * - ``fill_slot_present``
+     - A flush's stencil writeback waits behind a fill whose L2 lines are
+       held back, while new tiles and depth refills land fill beats on
+       every stencil slot number whose request waits, the last pair on
+       slots 30 and 31 of both planes. Every held quad must get its result
+       within 3000 cycles of the line's release.
+     -
+   * - ``stencil_slot_reserve``
+     - Each odd stencil slot of bank 0 in turn is the only free one while
+       the depth plane keeps three, and two new tiles come back to back;
+       the second must wait for a slot of its own and get its result.
+     -
+   * - ``failed_depth``
+     - Eight tiles, two a bank, whose covered pixels all fail the depth or
+       the stencil test; the flush must write none of their depth lines.
+     -
+   * - ``parity_room``
+     - Two pipes stream stencil increments of one quad column parity into
+       a tile while a quad of another tile is parked on its held stencil
+       line; the line is let go at each of four phases of the write
+       stream, in every bank and for both parities, and the stencil image
+       is checked after a flush.
+     -
+   * - ``drain_writeback``
+     - For each bank, a flush whose writeback waits for a stencil fill
+       drains a tile's depth plane while it is clean, and quads parked on
+       that tile then write it while the writeback reader waits for its
+       grant; the flush must write the new depth plane back.
+     -
+   * - ``command_acks``
+     - Acknowledgements come 150 to 250 cycles late, and four FLUSH rounds
+       of 2, 5, 8 and 11 dirty tiles a bank each end when ``BUSY`` reads 0;
+       no L2 write may then be unacknowledged, and the L2 image is checked.
+     -
 
 Fault detection
 ---------------
@@ -279,7 +334,15 @@ synchronized fabric reset and write data that the fabric reset clears.
 ``command_stream`` catches a bank that evicts a command's tile only between
 quads, ``run_limit`` a crossbar that keeps a bank with one pipe for as long
 as it stays in one tile, and ``cut_read`` read data that the core reset
-clears (Checks beside the testbench, section Bad cases).
+clears. Each of the seven later runs catches one of the sign-off's
+mutants that had survived every run, applied as a patch: a park message
+that keeps an earlier quad's tile, a stencil slot made present by a fill
+beat of another tile with the same slot number, a lone free stencil slot
+counted as two, a depth write enable raised when no pixel passes, a
+stencil write of stage R counted against the other SRAM in bank 3's
+phase, a command's drain that ends while the writeback reader is busy,
+and a codec whose command state toggles every cycle (Checks beside the
+testbench, section Bad cases).
 
 The sign-off's mutants were answered check by check. The exact counters
 catch a slot seen as parked while other quads are. The draw-state rounds
@@ -317,24 +380,28 @@ Known misses
 - No run makes the codec look up a tile-state line while that line waits
   in its victim register for an acknowledgement: a copy of the RTL whose
   victim register never hits passes every run.
-- The fill request's slot is read by the top only with ``frq_valid``, a
-  slot's hold while it is written back changes only which slot a tile
-  takes and when ``quad_ready`` falls at full capacity, and the reset value
-  of the writeback beat counter is overwritten at every start; no run can
-  see changes to these.
-- No run allocates a stencil slot in the cycle after a fill beat of the
-  same slot number ended and before its fill request is chosen; a bank
-  that marks that slot present from the beat alone passes every run. A
-  phase that kept 29 tiles of a bank in use, so that each new tile would
-  take the slot its predecessor had just filled, thrashed instead: the
-  victim scan passes a slot every other cycle, faster than one pipe can
-  touch 29 tiles.
+- Nine of the sign-off's mutants survive every run, and the reasoning
+  below, on the RTL, finds each of them unseen at the ports under any
+  legal input. In the bank: the fill request's slot held between messages,
+  which the top reads only with ``frq_valid``; the writeback beat
+  counter's reset value and the reader's slot outside a stream, which
+  every start loads first; a released quad's stencil slot, which is the
+  one its tile's lookup gives, since a parked quad's slots stay locked. In
+  the codec: the classifier's slope and anchor registers loaded on idle
+  cycles and its clear flag held at 1 between tiles, because a tile's
+  beats come on consecutive cycles and its first beat loads them again;
+  the tile-state engine's operation tag and victim states, which are
+  loaded again before any use. An equivalence check of the evict reader
+  alone and of the tile-state engine and classifier alone, run outside the
+  project's checks, found the reader's two, the operation tag, the victim
+  states and the clear flag equal; it gave no answer for the slope and
+  anchor registers within its time budget.
+- The bank's hold of a slot while it is written back changes only which
+  slot a tile takes and when ``quad_ready`` falls at full capacity, which
+  the Interface specification leaves open; a mutant that inverts it
+  survives every run.
 - The order in which a bank's victim scan serves its two planes is not
-  specified, and a released quad's stencil slot is the one its tile's
-  lookup gives, since a parked quad's slots stay locked; changes to either
-  pass every run. So does a park message's tile, which the top does not
-  use, and a depth write enable raised when no pixel passes, which writes
-  the old word back and at most makes a tile dirty.
+  specified, and changes to it pass every run.
 - The codec looks a tile-state line up for depth and for stencil in turn,
   and both share one line of its cache, so fills of both planes rarely hit
   it; the cache is reached mostly after writebacks.
