@@ -28,13 +28,14 @@ read_spef $::env(RESULTS_DIR)/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Output budgets are repaired ECO_OUTPUT_MARGIN ps inside the constraints,
-# where the level asks for it. A budget counts from a reference register
-# near the mean clock arrival, and the timer gives back only the part of
-# the tree that a path shares with it, so sign-off's reference, taken on
-# the final tree, can cost a path tens of picoseconds against the one
-# taken here. The stage writes the constraints that it read.
-set output_margin [expr { [info exists ::env(ECO_OUTPUT_MARGIN)] ? $::env(ECO_OUTPUT_MARGIN) : 0 }]
+# A level's eco_budgets.tcl may set output_margin, in ps: the output budgets
+# are then repaired that far inside the constraints, and the stage writes
+# the constraints that it read.
+set output_margin 0
+set budget_settings [file dirname $::env(DESIGN_CONFIG)]/eco_budgets.tcl
+if { [file exists $budget_settings] } {
+  source $budget_settings
+}
 if { $output_margin > 0 } {
   set budgets 0
   set constraints [open $::env(RESULTS_DIR)/5_route.sdc]

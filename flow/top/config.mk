@@ -136,13 +136,3 @@ export ECO_HOLD_MARGIN = 10
 # partitions (run C8).
 export ECO_ROUNDS = 3
 export ECO_LIMITS_PASS = 1
-
-# The ECO stage repairs the output budgets 50 ps inside the constraints.
-# On layout V7 the stage read the core reset's path to quad_ready at +28.6
-# ps against u_scoreboard.link_q[10], which shares the tree with the reset
-# synchronizer down to its seventh level, while sign-off took
-# g_pipe[3].u_return_path.mask_q[39], which shares only its first levels,
-# and the flat timing check then read -17.0 ps. Eleven outputs lie within
-# 80 ps of their budgets, all of them quad_ready, result_valid, two L2 write
-# data bits and one result tag.
-export ECO_OUTPUT_MARGIN = 50
