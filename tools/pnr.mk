@@ -104,7 +104,7 @@ $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_2_route.odb ;
 
 # the ECO stage on the routed database stands in for the flow's fill stage,
 # then the final database, DEF, netlist and parasitics
-$(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb $(if $(wildcard $(CURDIR)/flow/$(1)/clock_balance.tcl),$(call pnr_results,$(1))/5_route.odb),$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/eco.tcl,\
+$(eval $(call pnr_stage,$(1),6_1_fill,$(call pnr_results,$(1))/5_2_route.odb $(if $(wildcard $(CURDIR)/flow/$(1)/clock_balance.tcl),$(call pnr_results,$(1))/5_route.odb),$(CURDIR)/flow/route.mk $(CURDIR)/flow/scripts/eco.tcl $(wildcard $(CURDIR)/flow/$(1)/eco_budgets.tcl),\
 	&& $(call orfs,$(1)) do-6_final.sdc do-6_report,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_1_eco))
 
 $(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_1_fill.odb $($(1)_GDS_INPUTS)
