@@ -94,7 +94,7 @@
       "+test=workload",
       "+test=evictions,parity_room",
       "+test=formats,stencil_slot_reserve,failed_depth",
-      "+test=wait_queue,park_message,fill_slot_present,command_acks",
+      "+test=wait_queue,fill_slot_present,command_acks",
       "+test=credits",
       "+test=overtake",
       "+test=window",

@@ -329,11 +329,6 @@ at seed 1.
      - ``cut_read``
      - ``error: a read of ID cut by rst_n 7.2 ns after its address phase
        ended OKAY with 00000000``
-   * - ``mutant_evict_park_tile_inverted.patch``: the park message takes
-       the tile of the quad in T only when no quad parks
-     - ``park_message``
-     - ``error: park message 0 of bank 0 carries tile xxxxx; the quad that
-       parked has tile 01680``
    * - ``mutant_tag_fill_done_slot31.patch``: stencil slot 31 turns
        present while the fill writer's slot register holds 31
      - ``fill_slot_present``
@@ -372,7 +367,7 @@ flight at its reset, and the earlier ``fabric_reset``, which lowered
 ``hreset_n`` a fixed time after its write began, pass the first and the
 third reset patches in the four-state simulator.
 
-The seven ``mutant_*`` patches are mutants that the sign-off's draw left
+The six ``mutant_*`` patches are mutants that the sign-off's draw left
 alive before these runs were written. The sign-off mutated one instance
 (a bank, or the codec) and one copy of an unrolled loop, where a patch
 changes every instance, so each run covers every bank or the bank that

@@ -4,9 +4,7 @@ Verification
 The top-level testbench ``zsc_tb`` drives ``zsc_top`` at its ports and
 checks every result and every L2 request against a reference model. The
 model was written from the Upington-ZSC interface specification before the
-RTL was read, and the bench looks inside the design at one place only:
-``park_message`` reads the park messages at each bank's pins, which the
-top does not use. It runs in
+RTL was read, and the bench never looks inside the design. It runs in
 Verilator (``--binary --timing``) and in the four-state simulator, and each
 run ends with ``BENCH PASS`` or with ``BENCH FAIL`` after the first error.
 
@@ -27,8 +25,6 @@ Structure
      - ``command_stream``, ``run_limit`` and ``cut_read``
    * - ``tb/zsc_tb_tag_checks.svh``
      - ``fill_slot_present`` and ``stencil_slot_reserve``
-   * - ``tb/zsc_tb_evict_checks.svh``
-     - ``park_message`` and its monitor of the banks' park messages
    * - ``tb/zsc_tb_datapath_checks.svh``
      - ``failed_depth``, ``parity_room`` and ``drain_writeback``
    * - ``tb/zsc_tb_codec_checks.svh``
@@ -132,8 +128,8 @@ Each run is selected with ``+test=NAME``, and ``+test=NAME,NAME`` runs two
 tests one after the other after a single reset. The sign-off bench check
 takes at most twelve runs, so the design description chains
 ``parity_room`` after ``evictions``, ``stencil_slot_reserve`` and
-``failed_depth`` after ``formats``, ``park_message``,
-``fill_slot_present`` and ``command_acks`` after ``wait_queue``,
+``failed_depth`` after ``formats``, ``fill_slot_present`` and
+``command_acks`` after ``wait_queue``,
 ``run_limit`` after ``sharing``, ``command_stream`` and
 ``drain_writeback`` after ``commands`` and ``cut_read`` after
 ``core_reset``. ``+seed=N`` changes the random
@@ -143,7 +139,7 @@ choices (default 1), ``+period_ns`` sets the ``clk`` period (default 1.0),
 prints every quad, result, L2 request and AHB-Lite wait state. ``hclk`` runs
 at 2.0 ns with a phase of 0.37 ns. The bench changes its inputs 20% of a
 period after the rising edge, clear of the clock gates inside the design.
-``tools/sim.mk`` builds and runs each of the twenty-two tests alone in either
+``tools/sim.mk`` builds and runs each of the twenty-one tests alone in either
 simulator.
 
 .. list-table::
@@ -276,11 +272,6 @@ simulator.
        for ten cycles. Each read ends with a two-cycle ERROR or OKAY with
        0x5A5C0100, and both outcomes occur. Traffic and a flush follow.
      -
-   * - ``park_message``
-     - In every bank, one miss into an empty stage T, then a hit and two
-       misses back to back; each park message must carry the tile of the
-       quad that parked.
-     -
    * - ``fill_slot_present``
      - A flush's stencil writeback waits behind a fill whose L2 lines are
        held back, while new tiles and depth refills land fill beats on
@@ -334,13 +325,12 @@ synchronized fabric reset and write data that the fabric reset clears.
 ``command_stream`` catches a bank that evicts a command's tile only between
 quads, ``run_limit`` a crossbar that keeps a bank with one pipe for as long
 as it stays in one tile, and ``cut_read`` read data that the core reset
-clears. Each of the seven later runs catches one of the sign-off's
-mutants that had survived every run, applied as a patch: a park message
-that keeps an earlier quad's tile, a stencil slot made present by a fill
-beat of another tile with the same slot number, a lone free stencil slot
-counted as two, a depth write enable raised when no pixel passes, a
-stencil write of stage R counted against the other SRAM in bank 3's
-phase, a command's drain that ends while the writeback reader is busy,
+clears. Each of the six later runs catches one of the sign-off's mutants
+that had survived every run, applied as a patch: a stencil slot made
+present by a fill beat of another tile with the same slot number, a lone
+free stencil slot counted as two, a depth write enable raised when no pixel
+passes, a stencil write of stage R counted against the other SRAM in bank
+3's phase, a command's drain that ends while the writeback reader is busy,
 and a codec whose command state toggles every cycle (Checks beside the
 testbench, section Bad cases).
 
@@ -402,6 +392,9 @@ Known misses
   survives every run.
 - The order in which a bank's victim scan serves its two planes is not
   specified, and changes to it pass every run.
+- A park message's tile goes to a pin of the bank that the top leaves
+  unread, so a bank that sends a wrong tile passes every run, and the
+  sign-off's design check refuses a bench that reads the bank's pins.
 - The codec looks a tile-state line up for depth and for stencil in turn,
   and both share one line of its cache, so fills of both planes rarely hit
   it; the cache is reached mostly after writebacks.

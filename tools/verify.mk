@@ -219,11 +219,6 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@! ( $(call bank_bench_runs,$(VERIFY_CASES)/bank_bypass/rtl,$(VERIFY_CASES)/bank_bypass,random:1:) )
 	@grep -m 1 ': C tests [a-z]* slot [0-9]* pos [0-9]* against a stale word' $(VERIFY_CASES)/bank_bypass/random.log
 
-	@echo "== bank whose park message carries an earlier quad's tile"
-	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/park_tile patch tests/cases/mutant_evict_park_tile_inverted.patch
-	@! $(call verify_top_run,$(VERIFY_CASES)/park_tile,park_message,$(VERIFY_CASES)/park_tile/park_message.log)
-	@grep -m 1 '^error: park message 0 of bank 0 carries tile' $(VERIFY_CASES)/park_tile/park_message.log
-
 	@echo "== bank that marks stencil slot 31 present after any beat of slot 31"
 	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/fill_done_slot31 patch tests/cases/mutant_tag_fill_done_slot31.patch
 	@! $(call verify_top_run,$(VERIFY_CASES)/fill_done_slot31,fill_slot_present,$(VERIFY_CASES)/fill_done_slot31/fill_slot_present.log)
