@@ -128,7 +128,13 @@ Layout runs
    * - V7
      - the top's die held at release 1.0.1's 791.64 um (``TOP_WIDTH``,
        ``193acd9``)
-     - below
+     - whole runs below; flat timing -17.0 ps at ``quad_ready``
+   * - V8
+     - the top's ECO stage repairs the output budgets 50 ps inside the
+       constraints (``flow/top/eco_budgets.tcl``, ``733aed9``); every stage
+       before it as in V7
+     - flow +25.63 / +10.78 ps, ``quad_ready[3]`` +62.85 ps (V7 +27.09);
+       46,948 cells; SLVT 18.7%; flat timing +19.2 ps; whole runs below
 
 V1's worst path ran from ``u_event_stage.q[9]`` through eight inverters
 (110 ps of wire) to the low bits of bank 1's hit counter, then through the
@@ -180,6 +186,24 @@ previous layout and started at once; the two raced on the top's stage
 files and one stopped in detailed routing. Every result of the top was
 removed and V7 was built again from synthesis by one make.
 
+V8 mends V7's flat timing miss (section Flat timing). While it repairs,
+the ECO stage reads every output budget of the top 50 ps tighter than
+the constraints, and it writes the constraints that it read. In its second
+round the setup repair inserted 2,962 buffers and resized 1,316 cells,
+with ``quad_ready[3]`` as its worst end, so the top grew from 44,011 to
+46,948 cells and its SLVT share from 11.9% to 18.7%. The port arrival of
+``quad_ready[0]`` fell from 1011.6 to 961.3 ps in the layout tool's reading
+of the final database. The bank's and the codec's ECO stages ran again
+because the stage's script changed, and wrote DEF, netlists and views
+equal byte for byte to V7's; their GDS files carry the time at which they
+were written, differ, and were not compared further. ECO 1 and ECO 2 were
+laid out again on V8 by their scripts (``make layout-eco2`` at ``e4b5bd5``):
+ECO 1's patch is 29 gates with no repeater, proved after one attempt;
+ECO 2's is 20 gates and 4 flops with 76 repeaters, 22 of them isolating,
+proved after five of the six attempts that the tool allows. The flow read
++25.63 / +10.78 ps on ECO 1 and +25.27 / +10.78 ps on ECO 2, and the
+SLVT share of both is 18.6%.
+
 Whole runs
 ----------
 
@@ -222,15 +246,15 @@ same build. Excerpts stand in ``runs/signoff/recorded_1.0.2/``.
      - +23.3 / +10.4 ps
      - 175.31 mW
    * - ECO 2 on V7
-     -
-     - not run
-     -
-     -
+     - ``bb444f6``
+     - SIGNOFF PASS, 30 passed
+     - +23.3 / +10.4 ps
+     - 175.32 mW
 
-ECO 1's run counts 29 cells added or moved and proves the final netlist
-equal to the synthesized one. ECO 2's whole run, about 90 minutes like the
-others, was not run before this record was written, so ECO 2's view checks,
-its cells by class and the hand-off views were not run either.
+ECO 1's run counts 29 cells added or moved and ECO 2's 100 (limit 200),
+and each proves its final netlist equal to the synthesized one. ECO 2's
+view checks on V7 passed (``make view-checks-eco2`` at ``a13bf95``); its
+cells by class and the hand-off views of V7 were not run.
 
 V7's worst setup path at the slow corner runs from the quad input
 ``quad_valid[1]`` to ``g_pipe[1].u_pipe_input.head_depth_q[77]``
@@ -335,5 +359,73 @@ branch of the reset synchronizer down to the tree's seventh level, which
 gives back 51.0 ps. The path is long in itself, 485 ps from the clock pin
 to the port. An earlier reading of this record, that the layout tool's
 timer takes the reference 71.7 ps earlier on the same wires and that the
-written constraints carry no derates, was wrong on both counts. No mend
-was made, and the miss stands for release 1.0.2.
+written constraints carry no derates, was wrong on both counts.
+
+Layout V8 mends the miss in the layout rather than in the check. The
+top's ECO stage now repairs every output budget 50 ps inside the
+constraints, which covers the 29 ps of credit between the two reference
+registers with room for a third choice. The flat check on V8 (``make
+CHECK_STAGE=final flat-timing at ``832aa95``, on the top's whole run of V8)
+passes:
+
+.. code-block:: text
+
+   mode   corner   setup ps     TNS ps  failing    hold ps     TNS ps  failing  unannotated
+   func   SS           19.2        0.0        0       29.0        0.0        0            0
+   func   FF          193.1        0.0        0       10.0        0.0        0            0
+   shift  SS           76.9        0.0        0       29.0        0.0        0            0
+   shift  FF          505.8        0.0        0       10.0        0.0        0            0
+
+   worst setup: 19.2 ps, func SS, from u_core_reset.stage2$_DFF_PN0_/QN to quad_ready[3]
+   FLAT TIMING PASS
+
+The worst flat path is still the core reset's path to ``quad_ready``, and
+the layout tool's timer still counts the budget from the reference
+register's early arrival.
+
+Testbench runs for the surviving mutants
+----------------------------------------
+
+The whole runs of bank V6, codec, top V7 and both revisions on V7 left
+17 mutants alive between them. Each was read against the RTL and the
+Interface specification. Seven got a new run, each shown to fail on its
+mutant as a patch of the RTL and to pass on the RTL of the base, of
+``WAIT_DEPTH`` 12 (all twelve chained runs in a Verilator build outside
+make) and of ECO 1 (``make bench-eco1``); the design descriptions chain
+them after
+existing runs, so the bench keeps its twelve runs. One of them,
+``park_message``, read the park messages at the banks' pins, and the
+sign-off's design check refused it (``fail bench/inside: 8 places where
+the bench reaches inside the design``), so it was taken out again and its
+mutant stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - Run that catches it
+   * - ``zsc_bank_tag_array.sv:119``, ``fill_done`` stuck at 1 (bank)
+     - ``fill_slot_present``
+   * - ``zsc_bank_pkg.sv:112``, ``empty_ge2`` (bank)
+     - ``stencil_slot_reserve``
+   * - ``zsc_bank_datapath.sv:283``, ``|c_pass`` stuck at 1 (top)
+     - ``failed_depth``
+   * - ``zsc_bank_datapath.sv:318``, ``stencil_inflight`` parity (top)
+     - ``parity_room``
+   * - ``zsc_bank_victim.sv:137``, the drain's writeback-busy term (ECO 1)
+     - ``drain_writeback``
+   * - ``zsc_codec_config.sv:88``, ``pending_q`` (codec)
+     - ``command_acks``
+   * - ``zsc_bank_pipe_ctrl.sv:211``, ``sb_park_tile`` (bank)
+     - none: ``park_message`` was refused by the sign-off
+
+The other ten stay, with the reasons in Verification, section Known
+misses. Runs of the sign-off's ``lock,design,bench,mutants`` checks at
+``832aa95`` (``signoff run CONFIG --only lock,design,bench,mutants``, the
+checks that ``make test`` runs on each level) passed on the bank, the codec
+and ECO 2 (excerpts ``*_bench_832aa95.txt`` in
+``runs/signoff/recorded_1.0.2/``). The bank's draw left four survivors and
+the park tile's mutant, the codec's three and ECO 2's three (a released
+quad's stencil slot, the tile-state engine's victim states and the
+classifier's clear flag); each is among those that stay.
+
