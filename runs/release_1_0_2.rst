@@ -250,6 +250,30 @@ same build. Excerpts stand in ``runs/signoff/recorded_1.0.2/``.
      - SIGNOFF PASS, 30 passed
      - +23.3 / +10.4 ps
      - 175.32 mW
+   * - top, layout V8
+     - ``832aa95``
+     - SIGNOFF FAIL, 28 passed, ``levels`` failed
+     - +15.8 / +10.4 ps
+     - 13.61 mW, the top's own cells
+
+The top's whole run of V8 failed ``levels`` alone:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail zsc_bank: no run of its own has judged this GDS; see 'signoff help levels'
+           fail zsc_codec: no run of its own has judged this GDS; see 'signoff help levels'
+
+V8's change to the ECO stage's script made the bank's and the codec's ECO
+stages run again. They wrote DEF, netlists and views byte for byte as
+before, but the GDS step wrote each partition's GDS anew, with the time
+of writing in its header, and the check matches a partition's GDS by its
+content against the partition's own whole run. Without a passing
+``levels`` the run counts the top's own cells only in its power figure.
+V8's worst setup path at sign-off runs from ``u_bank3`` to
+``g_pipe[3].u_return_path.result_tag_q[7]`` (+15.8 ps; V7's was +23.4 ps
+from ``quad_valid[1]``), and its worst hold is +10.4 ps as on V7. The
+bank's and the codec's whole runs were started again on the new GDS.
 
 ECO 1's run counts 29 cells added or moved and ECO 2's 100 (limit 200),
 and each proves its final netlist equal to the synthesized one. ECO 2's
