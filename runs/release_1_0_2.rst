@@ -255,6 +255,21 @@ same build. Excerpts stand in ``runs/signoff/recorded_1.0.2/``.
      - SIGNOFF FAIL, 28 passed, ``levels`` failed
      - +15.8 / +10.4 ps
      - 13.61 mW, the top's own cells
+   * - bank, V8's GDS
+     - ``c758f05``
+     - SIGNOFF PASS, 27 passed
+     - +29.1 / +11.8 ps
+     - 32.21 mW
+   * - codec, V8's GDS
+     - ``c758f05``
+     - SIGNOFF PASS, 27 passed
+     - +48.7 / +9.6 ps
+     - 33.10 mW
+   * - top, layout V8, again
+     - ``dcee7b8``
+     - not ended when this record was written
+     -
+     -
 
 The top's whole run of V8 failed ``levels`` alone:
 
@@ -273,7 +288,16 @@ content against the partition's own whole run. Without a passing
 V8's worst setup path at sign-off runs from ``u_bank3`` to
 ``g_pipe[3].u_return_path.result_tag_q[7]`` (+15.8 ps; V7's was +23.4 ps
 from ``quad_valid[1]``), and its worst hold is +10.4 ps as on V7. The
-bank's and the codec's whole runs were started again on the new GDS.
+bank's and the codec's whole runs on the new GDS passed with their
+figures unchanged (excerpts ``zsc_bank_v8.txt`` and ``zsc_codec_v8.txt``),
+and the top's whole run was started again after them. The own checks of
+V8 (``make final-checks`` and ``make eco-checks`` at ``832aa95``, ``make
+abstract-release-checks``, ``make view-checks-top`` and the base's
+recovery checks at ``c758f05``) pass: flat timing +19.2 / +10.0 ps, clock
+skew within 14.0 ps, SLVT 1.8 / 2.2 / 18.7 / 18.6 / 18.6%, the abstracts of
+V8, ECO 1 and ECO 2 equal to release 1.0.1's byte for byte, the model
+within 3.26 ps, and no barred cell on any level or revision; each bad case
+was refused.
 
 ECO 1's run counts 29 cells added or moved and ECO 2's 100 (limit 200),
 and each proves its final netlist equal to the synthesized one. ECO 2's
