@@ -281,6 +281,13 @@ the following.
   5,480 nets, whose wires crossed the junction of the hub and the codec
   up to 2,821 times where placement had 1,577. What the routed wires still
   miss, the ECO stage repairs on the extracted wires.
+- The ECO stage repairs the top's output budgets 50 ps inside the
+  constraints. A budget counts from the register nearest the mean clock
+  arrival, registers equally near it sit on different branches of the
+  tree, and the timer gives back only the branch that a path shares with
+  its reference, so a reference taken on another branch can cost an output
+  path some 30 ps. The constraints that the stage writes are those that it
+  read.
 
 Clock trees
 -----------
