@@ -267,9 +267,9 @@ same build. Excerpts stand in ``runs/signoff/recorded_1.0.2/``.
      - 33.10 mW
    * - top, layout V8, again
      - ``dcee7b8``
-     - not ended when this record was written
-     -
-     -
+     - SIGNOFF PASS, 29 passed
+     - +15.8 / +10.4 ps
+     - 175.55 mW
 
 The top's whole run of V8 failed ``levels`` alone:
 
@@ -290,7 +290,9 @@ V8's worst setup path at sign-off runs from ``u_bank3`` to
 from ``quad_valid[1]``), and its worst hold is +10.4 ps as on V7. The
 bank's and the codec's whole runs on the new GDS passed with their
 figures unchanged (excerpts ``zsc_bank_v8.txt`` and ``zsc_codec_v8.txt``),
-and the top's whole run was started again after them. The own checks of
+and the top's whole run after them (``signoff run signoff/zsc_top.toml
+-j 14 --record`` at ``dcee7b8``) gave SIGNOFF PASS, 29 passed, with
+``levels`` passing. ECO 1's and ECO 2's whole runs on V8 were not run. The own checks of
 V8 (``make final-checks`` and ``make eco-checks`` at ``832aa95``, ``make
 abstract-release-checks``, ``make view-checks-top`` and the base's
 recovery checks at ``c758f05``) pass: flat timing +19.2 / +10.0 ps, clock

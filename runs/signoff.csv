@@ -34,19 +34,19 @@ zsc_codec,wire_length_um,427391
 zsc_top,bench_bank_quads_per_cycle,1
 zsc_top,bench_hit_latency_cycles,8
 zsc_top,bench_shared_bank_quads_per_cycle,1
-zsc_top,cell_area_um2,5472.43
+zsc_top,cell_area_um2,5826.02
 zsc_top,core_area_um2,126150
 zsc_top,die_area_um2,127177
 zsc_top,excepted_endpoints,3542
 zsc_top,exceptions,28
-zsc_top,hold_slack_ns,0.01039
+zsc_top,hold_slack_ns,0.010419
 zsc_top,max_delays_ns,1
 zsc_top,period_ns,1
-zsc_top,power_mw,175.305
-zsc_top,setup_slack_ns,0.023417
+zsc_top,power_mw,175.552
+zsc_top,setup_slack_ns,0.015812
 zsc_top,synth_cells,23543
 zsc_top,timed_endpoints,31274
-zsc_top,wire_length_um,1.06343e+06
+zsc_top,wire_length_um,1.07491e+06
 zsc_top-eco1,bench_bank_quads_per_cycle,1
 zsc_top-eco1,bench_hit_latency_cycles,8
 zsc_top-eco1,bench_shared_bank_quads_per_cycle,1
