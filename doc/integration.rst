@@ -285,8 +285,9 @@ Resets
 ``rst_n`` resets the core (``clk``) domain and ``hreset_n`` the fabric
 (``hclk``) domain. Both are active low, may be asserted asynchronously, and
 must be held low for at least eight cycles of their own clock. The block
-needs no order between them. ``rst_n`` is released through a two-stage
-synchronizer in every level. ``hreset_n`` must be released synchronously to
+needs no order between the two resets, except that at power-up
+``hreset_n`` must be low at a rising ``hclk`` edge before ``rst_n`` rises.
+``rst_n`` is released through a two-stage synchronizer in every level. ``hreset_n`` must be released synchronously to
 ``hclk``, as AHB-Lite requires of HRESETn, because the slave's address phase
 register takes the port itself as a synchronous reset.
 

@@ -37,7 +37,8 @@ Clocks and resets
        through a two-stage synchronizer.
 
 A reset must be held low for at least eight cycles of its own clock. The
-block needs no order between the two resets.
+block needs no order between the two resets, except that at power-up
+``hreset_n`` must be low at a rising ``hclk`` edge before ``rst_n`` rises.
 
 While ``rst_n`` is low, ``quad_ready`` and ``result_valid`` are 0, and an
 AHB-Lite transfer to any register ends with a two-cycle ERROR response,
