@@ -78,12 +78,14 @@ check-cases:
 	! tclsh scripts/vt_share.tcl tests/cases/vt_share_over.v $(SLVT_LIMIT_PCT) > /dev/null 2>&1
 	! tclsh scripts/eco_patch_size.tcl tests/cases/eco_patch_150_gates.txt $(ECO_GATE_LIMIT) > /dev/null 2>&1
 
-# sign-off checks at every landing
+# sign-off checks at every landing, on every core of the machine, since the steps of make
+# test run one at a time
 CI_CHECKS := lock,design,bench,mutants
+CI_CORES ?= $(shell nproc)
 
 define signoff_targets
 ci-$(1):
-	signoff run signoff/zsc_$(1).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/zsc_$(1).ci
+	signoff run signoff/zsc_$(1).toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(BUILD)/signoff/zsc_$(1).ci
 
 signoff-$(1): gds-$(1) $(if $(filter top,$(1)),,views-$(1))
 	signoff run signoff/zsc_$(1).toml
@@ -93,13 +95,13 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_targets,$(level))))
 
 # constraints before routing: the bank on its placed DEF, the others on their netlists
 early-bank: $(BUILD)/bank/place/zsc_bank.def
-	signoff run signoff/zsc_bank.toml --early $< --out $(BUILD)/signoff/zsc_bank.early
+	signoff run signoff/zsc_bank.toml -j $(CI_CORES) --early $< --out $(BUILD)/signoff/zsc_bank.early
 
 early-codec: $(BUILD)/codec/synth/zsc_codec.v
-	signoff run signoff/zsc_codec.toml --early $< --out $(BUILD)/signoff/zsc_codec.early
+	signoff run signoff/zsc_codec.toml -j $(CI_CORES) --early $< --out $(BUILD)/signoff/zsc_codec.early
 
 early-top: $(BUILD)/top/synth/zsc_top.v
-	signoff run signoff/zsc_top.toml --early $< --out $(BUILD)/signoff/zsc_top.early
+	signoff run signoff/zsc_top.toml -j $(CI_CORES) --early $< --out $(BUILD)/signoff/zsc_top.early
 
 test:
 	@passed=0; failed=0; \
