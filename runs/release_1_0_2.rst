@@ -270,6 +270,16 @@ same build. Excerpts stand in ``runs/signoff/recorded_1.0.2/``.
      - SIGNOFF PASS, 29 passed
      - +15.8 / +10.4 ps
      - 175.55 mW
+   * - ECO 1 on V8
+     - ``d011cc0``
+     - SIGNOFF PASS, 30 passed
+     - +15.8 / +10.4 ps
+     - 175.55 mW
+   * - ECO 2 on V8
+     - ``d011cc0``
+     - SIGNOFF PASS, 30 passed
+     - +15.3 / +10.4 ps
+     - 175.57 mW
 
 The top's whole run of V8 failed ``levels`` alone:
 
@@ -292,14 +302,29 @@ bank's and the codec's whole runs on the new GDS passed with their
 figures unchanged (excerpts ``zsc_bank_v8.txt`` and ``zsc_codec_v8.txt``),
 and the top's whole run after them (``signoff run signoff/zsc_top.toml
 -j 14 --record`` at ``dcee7b8``) gave SIGNOFF PASS, 29 passed, with
-``levels`` passing. ECO 1's and ECO 2's whole runs on V8 were not run. The own checks of
-V8 (``make final-checks`` and ``make eco-checks`` at ``832aa95``, ``make
-abstract-release-checks``, ``make view-checks-top`` and the base's
-recovery checks at ``c758f05``) pass: flat timing +19.2 / +10.0 ps, clock
-skew within 14.0 ps, SLVT 1.8 / 2.2 / 18.7 / 18.6 / 18.6%, the abstracts of
-V8, ECO 1 and ECO 2 equal to release 1.0.1's byte for byte, the model
-within 3.26 ps, and no barred cell on any level or revision; each bad case
-was refused.
+``levels`` passing. ECO 1's and ECO 2's whole runs on V8 (``make
+whole-eco1 SIGNOFF_CORES=14`` and ``make whole-eco2 SIGNOFF_CORES=12`` at
+``d011cc0``, one at a time, excerpts ``zsc_top_eco1_v8.txt`` and
+``zsc_top_eco2_v8.txt``) gave SIGNOFF PASS, 30 passed each, with
+``levels`` passing on the partitions' runs at ``c758f05``. Their worst setup
+path is the base's (+15.8 and +15.3 ps), their worst hold +10.4 ps, and
+they count 29 and 100 cells added or moved, as on V7. Before them, the
+input hashes in the reports of the bank's, codec's and top's recorded runs
+were compared with the build at ``d011cc0``: all 63, 63 and 73 files equal.
+The own checks of V8 (``make final-checks`` and ``make eco-checks`` at
+``832aa95``, ``make view-checks-top`` at ``c758f05``, and ``make
+view-checks-eco1``, ``make view-checks-eco2``, ``make recovery-checks``
+and ``make abstract-release-checks`` at ``d011cc0``) pass: flat timing
++19.2 / +10.0 ps, clock skew within 14.0 ps, SLVT 1.8 / 2.2 / 18.7 / 18.6 /
+18.6%, the abstracts of V8, ECO 1 and ECO 2 equal to release 1.0.1's byte
+for byte, the model within 4.76 ps (base and ECO 1) and 4.72 ps (ECO 2),
+largest at the fast corner's quad input setup, the stand-alone constraints
+within 1 ps, 456 spare cells on the base and both revisions, and no barred
+cell on any level or revision; each bad case was refused. ``make
+signoff-verdict`` read five SIGNOFF PASS and exit 0 from every step, and
+``make handoff`` built the hand-off views. An earlier version of this
+record gave the model's figure as 3.26 ps, which is the largest difference
+at the slow corner only.
 
 ECO 1's run counts 29 cells added or moved and ECO 2's 100 (limit 200),
 and each proves its final netlist equal to the synthesized one. ECO 2's

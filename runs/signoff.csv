@@ -50,34 +50,34 @@ zsc_top,wire_length_um,1.07491e+06
 zsc_top-eco1,bench_bank_quads_per_cycle,1
 zsc_top-eco1,bench_hit_latency_cycles,8
 zsc_top-eco1,bench_shared_bank_quads_per_cycle,1
-zsc_top-eco1,cell_area_um2,5474.96
+zsc_top-eco1,cell_area_um2,5828.56
 zsc_top-eco1,core_area_um2,126150
 zsc_top-eco1,die_area_um2,127177
 zsc_top-eco1,eco_cells_added_or_moved,29
 zsc_top-eco1,excepted_endpoints,3542
 zsc_top-eco1,exceptions,28
-zsc_top-eco1,hold_slack_ns,0.01039
+zsc_top-eco1,hold_slack_ns,0.010419
 zsc_top-eco1,max_delays_ns,1
 zsc_top-eco1,period_ns,1
-zsc_top-eco1,power_mw,175.306
-zsc_top-eco1,setup_slack_ns,0.023326
+zsc_top-eco1,power_mw,175.555
+zsc_top-eco1,setup_slack_ns,0.01582
 zsc_top-eco1,synth_cells,23208
 zsc_top-eco1,timed_endpoints,31274
-zsc_top-eco1,wire_length_um,1.06349e+06
+zsc_top-eco1,wire_length_um,1.07498e+06
 zsc_top-eco2,bench_bank_quads_per_cycle,1
 zsc_top-eco2,bench_hit_latency_cycles,8
 zsc_top-eco2,bench_shared_bank_quads_per_cycle,1
-zsc_top-eco2,cell_area_um2,5489.72
+zsc_top-eco2,cell_area_um2,5843.31
 zsc_top-eco2,core_area_um2,126150
 zsc_top-eco2,die_area_um2,127177
 zsc_top-eco2,eco_cells_added_or_moved,100
 zsc_top-eco2,excepted_endpoints,3558
 zsc_top-eco2,exceptions,28
-zsc_top-eco2,hold_slack_ns,0.010399
+zsc_top-eco2,hold_slack_ns,0.010419
 zsc_top-eco2,max_delays_ns,1
 zsc_top-eco2,period_ns,1
-zsc_top-eco2,power_mw,175.319
-zsc_top-eco2,setup_slack_ns,0.023319
+zsc_top-eco2,power_mw,175.567
+zsc_top-eco2,setup_slack_ns,0.015333
 zsc_top-eco2,synth_cells,23437
 zsc_top-eco2,timed_endpoints,31290
-zsc_top-eco2,wire_length_um,1.07006e+06
+zsc_top-eco2,wire_length_um,1.08149e+06
