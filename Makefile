@@ -31,11 +31,11 @@ endef
 
 # The steps of make test run in order, each on its own, so that one failure does not hide
 # the others. An include below may add its own with +=.
-TEST_STEPS := synth check-cases $(addprefix ci-,$(LEVELS)) place-bank equiv-bank check-floorplan-bank \
-	$(addprefix early-,$(LEVELS))
+TEST_STEPS := synth check-cases ci-levels place-bank equiv-bank check-floorplan-bank early-levels
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) model test signoff FORCE
 .PHONY: check-cases $(addprefix ci-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+.PHONY: ci-levels early-levels
 .DELETE_ON_ERROR:
 
 all: synth
@@ -78,10 +78,17 @@ check-cases:
 	! tclsh scripts/vt_share.tcl tests/cases/vt_share_over.v $(SLVT_LIMIT_PCT) > /dev/null 2>&1
 	! tclsh scripts/eco_patch_size.tcl tests/cases/eco_patch_150_gates.txt $(ECO_GATE_LIMIT) > /dev/null 2>&1
 
-# sign-off checks at every landing, on every core of the machine, since the steps of make
-# test run one at a time
+# Sign-off checks at every landing. Each level's bench and mutant checks keep about one core
+# busy whatever -j they get, so make test runs the three levels side by side, a third of the
+# cores each, each level's output printed whole once it ends.
 CI_CHECKS := lock,design,bench,mutants
-CI_CORES ?= $(shell nproc)
+CI_CORES ?= $(shell n=$$(( $$(nproc) / 3 )); echo $$(( n > 0 ? n : 1 )))
+
+ci-levels:
+	$(MAKE) --no-print-directory -k -j 3 -O $(addprefix ci-,$(LEVELS))
+
+early-levels:
+	$(MAKE) --no-print-directory -k -j 3 -O $(addprefix early-,$(LEVELS))
 
 define signoff_targets
 ci-$(1):
