@@ -322,7 +322,13 @@ largest at the fast corner's quad input setup, the stand-alone constraints
 within 1 ps, 456 spare cells on the base and both revisions, and no barred
 cell on any level or revision; each bad case was refused. ``make
 signoff-verdict`` read five SIGNOFF PASS and exit 0 from every step, and
-``make handoff`` built the hand-off views. An earlier version of this
+``make handoff`` built the hand-off views. The command's release bars
+were then applied to the same build, not from a clean checkout (``signoff
+run signoff/zsc_LEVEL.toml -j 14 --release --out
+build/signoff/LEVEL.release`` at ``d54d3ea``, excerpts
+``zsc_*_v8_release_bars.txt``): bank, codec and top SIGNOFF PASS with 28,
+28 and 30 passed, the record check passing on each; ECO 1's and ECO 2's
+were not finished within the session. An earlier version of this
 record gave the model's figure as 3.26 ps, which is the largest difference
 at the slow corner only.
 
