@@ -311,6 +311,8 @@ path is the base's (+15.8 and +15.3 ps), their worst hold +10.4 ps, and
 they count 29 and 100 cells added or moved, as on V7. Before them, the
 input hashes in the reports of the bank's, codec's and top's recorded runs
 were compared with the build at ``d011cc0``: all 63, 63 and 73 files equal.
+ECO 2's run and the checks after it ran with the change of ``ca3214b`` to
+``make test``'s targets already in the tree, which none of them reads.
 The own checks of V8 (``make final-checks`` and ``make eco-checks`` at
 ``832aa95``, ``make view-checks-top`` at ``c758f05``, and ``make
 view-checks-eco1``, ``make view-checks-eco2``, ``make recovery-checks``
