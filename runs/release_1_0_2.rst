@@ -329,8 +329,8 @@ were then applied to the same build, not from a clean checkout (``signoff
 run signoff/zsc_LEVEL.toml -j 14 --release --out
 build/signoff/LEVEL.release`` at ``d54d3ea``, excerpts
 ``zsc_*_v8_release_bars.txt``): bank, codec and top SIGNOFF PASS with 28,
-28 and 30 passed, the record check passing on each; ECO 1's and ECO 2's
-were not finished within the session. An earlier version of this
+28 and 30 passed, the record check passing on each; ECO 1's at
+``40a7b89`` gave SIGNOFF PASS, 31 passed; ECO 2's was not made. An earlier version of this
 record gave the model's figure as 3.26 ps, which is the largest difference
 at the slow corner only.
 
