@@ -83,7 +83,7 @@
       "+test=evictions,parity_room",
       "+test=formats,stencil_slot_reserve,failed_depth",
       "+test=wait_queue,fill_slot_present,command_acks",
-      "+test=credits",
+      "+test=credits,starved_flush",
       "+test=overtake",
       "+test=window",
       "+test=sharing,run_limit",

@@ -51,3 +51,69 @@
     l2.ack_latency_low = ack_low;
     l2.ack_latency_high = ack_high;
   endtask
+
+  // In round r, bank b's tiles 0x8000 + 0x40 r + 512 (4 k + b) + b share one tile-state group, so
+  // each tile's depth state lies in its own line of one index of the codec's tile-state cache (0, 8
+  // and 16 in the three rounds), and the four banks' tiles lie in distinct lines. A FLUSH's updates
+  // then evict one dirty line after another while L2 gives no write credit, so an evicted line's
+  // write waits, and the next update at that index meets it. Meanwhile fresh tiles are filled,
+  // whose tile-state lookups miss at other indexes on clean lines that quads without a passing
+  // pixel left there. Every state write must reach L2 once the credits come back.
+  task automatic test_starved_flush();
+    int unsigned tile;
+    int unsigned group;
+    quad_t q;
+    string fault;
+
+    phase("starved flush set-up");
+    default_configuration();
+    for (int round = 0; round < 3; round++) begin
+      phase($sformatf("round %0d: depth written in eight tiles a bank that share a tile-state index", round));
+      for (int k = 0; k < 8; k++)
+        for (int b = 0; b < 4; b++) begin
+          tile = 32'h8000 + 32'h40 * round + 512 * (4 * k + b) + b;
+          stimulus.store_cleared(tile);
+          // slot 3 writes depth whatever it holds, so the tile's depth state leaves cleared
+          for (int pos = 0; pos < 4; pos++)
+            pipes.pending[(b + k) % 4].push_back(stimulus.quad(tile, 4 * pos + random.below(4), 4'hF, 3, 0));
+        end
+      // slot 0 passes only depths less than the stored one, here the clear value 1.0, so these
+      // tiles stay clean
+      for (int n = 0; n < 8; n++) begin
+        group = 24 + 8 * round + n;
+        for (int b = 0; b < 4; b++) begin
+          tile = 32'hE000 + 8 * group + b;
+          stimulus.store_cleared(tile);
+          q = stimulus.quad(tile, random.below(16), 4'hF, 0, 0);
+          q.depth = {4{32'h3F80_0000}};
+          pipes.pending[b].push_back(q);
+        end
+      end
+      wait_idle();
+
+      phase($sformatf("round %0d: FLUSH with write credits starved, fills of fresh tiles", round));
+      l2.starve_write_credits = 1;
+      reg_write(ADDR_CONTROL, 32'h1);
+      for (int n = 0; n < 8; n++) begin
+        cycles(60);
+        group = 24 + 8 * round + n;
+        for (int b = 0; b < 4; b++) begin
+          tile = 32'hC000 + 8 * group + b;
+          stimulus.store_cleared(tile);
+          pipes.pending[b].push_back(stimulus.quad(tile, random.below(16), 4'hF, 0, 0));
+        end
+      end
+      cycles(100);
+      l2.starve_write_credits = 0;
+      wait_not_busy();
+      wait_idle();
+
+      phase($sformatf("round %0d: flush after the starved one", round));
+      reg_write(ADDR_CONTROL, 32'h1);
+      wait_not_busy();
+      fault = model.check_l2();
+      if (fault != "")
+        fail($sformatf("after a flush whose writes waited for credits while fresh tiles were filled, %s", fault));
+    end
+    $display("write credits starved for %0d cycles with writes owed", l2.starved_write_cycles);
+  endtask
