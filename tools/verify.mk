@@ -254,5 +254,11 @@ verify-cases: $(VERIFY)/depth6/bench/Vzsc_tb
 	@grep -m 1 '^error: when STATUS.BUSY read 0 after a flush, depth tile [0-9]* in L2 (cleared) gives pixel' \
 		$(VERIFY_CASES)/pending_toggles/command_acks.log
 
+	@echo "== codec whose tile-state engine overwrites a waiting tile-state line write"
+	@scripts/rtl_copy.sh $(VERIFY_RTL) $(VERIFY_CASES)/victim_capture patch tests/cases/mutant_codec_victim_capture.patch
+	@! $(call verify_top_run,$(VERIFY_CASES)/victim_capture,starved_flush,$(VERIFY_CASES)/victim_capture/starved_flush.log)
+	@grep -m 1 '^error: after a flush whose writes waited for credits while fresh tiles were filled, depth tile [0-9]* in L2 (cleared) gives pixel' \
+		$(VERIFY_CASES)/victim_capture/starved_flush.log
+
 	@echo "every bad case was refused"
 TEST_STEPS += bench-bank xcheck verify-cases
