@@ -358,6 +358,12 @@ at seed 1.
      - ``command_acks``
      - ``error: when STATUS.BUSY read 0 after a flush, depth tile 20770 in
        L2 (cleared) gives pixel 8``
+   * - ``mutant_codec_victim_capture.patch``: the tile-state engine loads
+       its victim register and line write at every miss without a victim
+       hit, over a line write that waits for a write credit
+     - ``starved_flush``
+     - ``error: after a flush whose writes waited for credits while fresh
+       tiles were filled, depth tile 32768 in L2 (cleared) gives pixel 4``
 
 The second case is the fault that the bank's ``res_valid`` once had. Only
 the bank output check finds it, since ``result_valid`` stays known at the

@@ -28,7 +28,7 @@ Structure
    * - ``tb/zsc_tb_datapath_checks.svh``
      - ``failed_depth``, ``parity_room`` and ``drain_writeback``
    * - ``tb/zsc_tb_codec_checks.svh``
-     - ``command_acks``
+     - ``command_acks`` and ``starved_flush``
    * - ``tb/zsc_tb_pkg.sv``
      - types, register addresses and the classes below
    * - ``tb/zsc_ref_model.svh``
@@ -129,7 +129,7 @@ tests one after the other after a single reset. The sign-off bench check
 takes at most twelve runs, so the design description chains
 ``parity_room`` after ``evictions``, ``stencil_slot_reserve`` and
 ``failed_depth`` after ``formats``, ``fill_slot_present`` and
-``command_acks`` after ``wait_queue``,
+``command_acks`` after ``wait_queue``, ``starved_flush`` after ``credits``,
 ``run_limit`` after ``sharing``, ``command_stream`` and
 ``drain_writeback`` after ``commands`` and ``cut_read`` after
 ``core_reset``. ``+seed=N`` changes the random
@@ -139,7 +139,7 @@ choices (default 1), ``+period_ns`` sets the ``clk`` period (default 1.0),
 prints every quad, result, L2 request and AHB-Lite wait state. ``hclk`` runs
 at 2.0 ns with a phase of 0.37 ns. The bench changes its inputs 20% of a
 period after the rising edge, clear of the clock gates inside the design.
-``tools/sim.mk`` builds and runs each of the twenty-one tests alone in either
+``tools/sim.mk`` builds and runs each of the twenty-two tests alone in either
 simulator.
 
 .. list-table::
@@ -306,6 +306,15 @@ simulator.
        of 2, 5, 8 and 11 dirty tiles a bank each end when ``BUSY`` reads 0;
        no L2 write may then be unacknowledged, and the L2 image is checked.
      -
+   * - ``starved_flush``
+     - Three rounds, each of eight tiles a bank whose depth states lie in
+       32 lines of one tile-state cache index, the four banks' tiles in
+       distinct lines. A FLUSH runs while L2 withholds write credits, so
+       its tile-state updates evict dirty lines whose writes wait, and
+       fresh tiles are filled meanwhile, whose lookups miss at other
+       indexes on clean lines. After the credits come back and a second
+       flush, the L2 image is checked.
+     -
 
 Fault detection
 ---------------
@@ -332,7 +341,16 @@ free stencil slot counted as two, a depth write enable raised when no pixel
 passes, a stencil write of stage R counted against the other SRAM in bank
 3's phase, a command's drain that ends while the writeback reader is busy,
 and a codec whose command state toggles every cycle (Checks beside the
-testbench, section Bad cases).
+testbench, section Bad cases). ``starved_flush`` catches a one-line fault
+of the codec's tile-state engine that had passed every other run: its
+victim register and its line write loaded at every miss without a victim
+hit, whatever the occupant and the write port, and at every hit on a dirty
+line while both are free, so that a line write that
+waits for a write credit is replaced by another line and its tile states
+never reach L2. A probe in a copy of the RTL, run outside the project's
+checks on the other runs at seed 1, saw a miss meet a waiting line write
+only in ``credits``, where the fault lost one line write and no check
+failed.
 
 The sign-off's mutants were answered check by check. The exact counters
 catch a slot seen as parked while other quads are. The draw-state rounds
